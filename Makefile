@@ -78,7 +78,7 @@ build/frieze_corr/stamps/place.sum: build/frieze_corr/stamps/floorplan.sum FORCE
 
 build/frieze_corr/stamps/cts.sum: build/frieze_corr/stamps/place.sum FORCE
 	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "clock" $< flow/common/cts_repair.tcl flow/common/placed.tcl \
-	  $(wildcard flow/frieze_corr/clock_tree*.tcl)
+	  $(wildcard flow/frieze_corr/clock_tree*.tcl) flow/frieze_corr/downlink_hold.tcl
 
 build/frieze_corr/stamps/grt.sum: build/frieze_corr/stamps/cts.sum FORCE
 	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "global" $< flow/common/layers.tcl flow/common/routed.tcl \
@@ -112,6 +112,18 @@ build/%/cts.odb: build/%/stamps/cts.sum build/%/placed.odb
 	$(call orfs,$*) clean_cts
 	$(call orfs,$*) do-cts
 	cp build/$*/$(call ORFS_RESULTS,$*)/4_cts.odb $@
+
+# the top's downlink registers get their hold repair in a session of each corner alone
+build/frieze_corr/cts.odb: build/frieze_corr/stamps/cts.sum build/frieze_corr/placed.odb
+	$(call orfs,frieze_corr) clean_cts
+	$(call orfs,frieze_corr) do-cts
+	for corner in slow fast; do \
+	  rm -f $(FRIEZE_CORR_RESULTS)/4_2_downlink_hold.odb; \
+	  $(call orfs,frieze_corr) run RUN_SCRIPT=$(CURDIR)/flow/frieze_corr/downlink_hold.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=4_2_downlink_hold_$$corner || exit 1; \
+	  mv $(FRIEZE_CORR_RESULTS)/4_2_downlink_hold.odb $(FRIEZE_CORR_RESULTS)/4_cts.odb || exit 1; \
+	done
+	cp $(FRIEZE_CORR_RESULTS)/4_cts.odb $@
 
 build/%/grt.odb: build/%/stamps/grt.sum build/%/cts.odb
 	$(call orfs,$*) clean_route
@@ -194,7 +206,24 @@ check-floorplan: place
 check-four-state: synth
 	scripts/four_state.sh build/frieze_corr/synth.v build/corr_array/synth.v
 
-# the whole sign-off, array first; it needs the routed databases that later stages build
-signoff:
-	signoff run signoff/corr_array.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/frieze_corr.toml -j $(SIGNOFF_CORES)
+# the project's own checks of the routed chip: scan shift through every chain, four-state reset,
+# floorplan and flat utilization, flat timing with clock arrivals and bus latencies
+ROUTED_NETLISTS = build/frieze_corr/results/base/6_final.v build/corr_array/results/base/6_final.v
+
+.PHONY: check-routed
+check-routed: final
+	scripts/scan_shift.sh $(ROUTED_NETLISTS)
+	scripts/four_state.sh $(ROUTED_NETLISTS) build/four_state_routed
+	openroad -python -exit scripts/check_floorplan.py build/frieze_corr/final.odb build/corr_array/final.odb \
+	  flow/frieze_corr/config.mk flow/corr_array/config.mk
+	scripts/flat_timing.sh
+	openroad -python -exit scripts/signal_layers.py build/frieze_corr/final.odb TopMetal1
+	openroad -python -exit scripts/signal_layers.py build/corr_array/final.odb Metal5
+
+# the whole sign-off, array first, then the own checks; each runs whatever the one before gave
+signoff: final
+	status=0; \
+	signoff run signoff/corr_array.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/frieze_corr.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k check-routed || status=1; \
+	exit $$status

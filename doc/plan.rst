@@ -215,6 +215,12 @@ one pixel together, one product a cycle each, so a visibility value is
 read every cycle (one word every second cycle) and each lane reads one
 G-matrix word every four cycles. 16,384 products in 8,192 cycles leave no
 room for a bubble at a pixel or SRAM boundary, so reads are prefetched.
+Reads run five cycles ahead of the lanes' operand registers. The word is
+captured next to its SRAM, one coefficient of it is chosen into a register
+beside the same SRAM, and only that 16-bit register crosses the imaging
+column to its lane. The first routed chip missed setup by 0.54 ns when the
+choice of one coefficient among four SRAMs and four positions was made in
+one cycle across the column (``runs/imaging_pipeline.rst``).
 
 Clocks and modes
 ----------------

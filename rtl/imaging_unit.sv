@@ -21,7 +21,7 @@ module imaging_unit (
 );
 
   // reads run this many cycles ahead of the operand registers
-  localparam logic [13:0] FETCH_LEAD = 14'd4;
+  localparam logic [13:0] FETCH_LEAD = 14'd5;
   localparam logic [13:0] PRODUCTS = 14'd8192;
   localparam logic [13:0] LAST_STEP = PRODUCTS + FETCH_LEAD - 14'd1;
   localparam logic [12:0] LAST_PRODUCT = 13'd8191;
@@ -41,6 +41,7 @@ module imaging_unit (
   logic [3:0]  work_flags;
   logic        fetch;
   logic        multiply;
+  logic [1:0]  select_index;
   logic [12:0] product_index;
   logic        product_first;
   logic        product_last;
@@ -49,6 +50,7 @@ module imaging_unit (
   logic [8:0]  read_address;
   logic [7:0][63:0] macro_data;
   logic [7:0][63:0] capture;
+  logic [7:0][15:0] chosen;
 
   logic        arrive_first;
   logic        arrive_second;
@@ -124,14 +126,17 @@ module imaging_unit (
 
   assign fetch = running && step < PRODUCTS;
 
-  // operand select registered one cycle ahead for its fanout
+  // operand select registered one cycle ahead for its fanout; the coefficient within a word is
+  // chosen one cycle earlier still, next to each memory
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      select_index <= 2'd0;
       multiply <= 1'b0;
       product_index <= 13'd0;
       product_first <= 1'b0;
       product_last <= 1'b0;
     end else begin
+      select_index <= 2'(step - (FETCH_LEAD - 14'd2));
       multiply <= running && step >= FETCH_LEAD - 14'd1 && step != LAST_STEP;
       product_index <= 13'(step - (FETCH_LEAD - 14'd1));
       product_first <= step[7:0] == 8'(FETCH_LEAD - 14'd1);
@@ -212,11 +217,22 @@ module imaging_unit (
     end
   end
 
-  // lanes
-  assign visibility = product_index[0] ? visibility_pair[31:16] : visibility_pair[15:0];
+  // coefficient and visibility of the next product
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen <= '0;
+      visibility <= 16'd0;
+    end else begin
+      for (int index = 0; index < 8; index++) begin
+        chosen[index] <= capture[index][16 * select_index +: 16];
+      end
+      visibility <= select_index[0] ? visibility_pair[31:16] : visibility_pair[15:0];
+    end
+  end
 
+  // lanes
   for (genvar lane = 0; lane < 2; lane++) begin : lanes
-    assign coefficient[lane] = capture[4 * lane + 32'(product_index[12:11])][16 * product_index[1:0] +: 16];
+    assign coefficient[lane] = chosen[4 * lane + 32'(product_index[12:11])];
 
     mac_lane u_lane (
       .core_clk    (core_clk),

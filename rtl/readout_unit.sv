@@ -31,6 +31,7 @@ module readout_unit #(
 
   localparam logic [8:0] LAST_INDEX = 9'd287;
 
+  logic                   clear_in;
   logic                   loaded_in;
   logic                   start_in;
   logic                   valid_in;
@@ -77,9 +78,10 @@ module readout_unit #(
   logic [1:0]             bank_write_enable;
   logic [1:0][31:0]       macro_read_data;
 
-  // input registers
+  // input registers, the clear among them since it comes from across the core
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      clear_in <= 1'b0;
       loaded_in <= 1'b0;
       start_in <= 1'b0;
       valid_in <= 1'b0;
@@ -87,6 +89,7 @@ module readout_unit #(
       value_in <= '0;
       flags_in <= 6'd0;
     end else begin
+      clear_in <= clear;
       loaded_in <= dump_loaded;
       start_in <= readout_start;
       valid_in <= count_valid;
@@ -97,7 +100,7 @@ module readout_unit #(
   end
 
   // dump acceptance
-  assign accept = start_in && !clear && (flags_in[0] || integrating);
+  assign accept = start_in && !clear_in && (flags_in[0] || integrating);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,7 +110,7 @@ module readout_unit #(
       dump_tag <= 4'd0;
       dump_count <= 24'd0;
       integrating <= 1'b0;
-    end else if (clear) begin
+    end else if (clear_in) begin
       dump_accepted <= 1'b0;
       integrating <= 1'b0;
     end else if (start_in) begin
@@ -129,7 +132,7 @@ module readout_unit #(
     if (!rst_n) begin
       read_running <= 1'b0;
       read_counter <= 9'd0;
-    end else if (clear) begin
+    end else if (clear_in) begin
       read_running <= 1'b0;
     end else if (accept) begin
       read_running <= 1'b1;
@@ -150,7 +153,7 @@ module readout_unit #(
       align_index <= 9'd0;
       align_value <= '0;
     end else begin
-      align_valid <= valid_in && dump_accepted && !clear;
+      align_valid <= valid_in && dump_accepted && !clear_in;
       align_index <= index_in;
       align_value <= value_in;
     end
@@ -165,7 +168,7 @@ module readout_unit #(
       write_address <= 9'd0;
       write_data <= 32'd0;
     end else begin
-      write_valid <= align_valid && !clear;
+      write_valid <= align_valid && !clear_in;
       write_address <= align_index;
       write_data <= dump_first ? 32'(align_value) : accumulated;
     end
@@ -173,7 +176,7 @@ module readout_unit #(
 
   assign write_first = write_valid && write_address == 9'd0;
   assign write_last = write_valid && write_address == LAST_INDEX;
-  assign finish = write_last && dump_last && !clear;
+  assign finish = write_last && dump_last && !clear_in;
 
   // readout figures, in edges since the select or the load
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -236,7 +239,7 @@ module readout_unit #(
         readout_cycles <= cycles_next;
         accumulating_bank <= !accumulating_bank;
       end
-      if (clear) begin
+      if (clear_in) begin
         integrations <= 16'd0;
       end else if (finish) begin
         integrations <= integrations + 16'd1;

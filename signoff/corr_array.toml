@@ -1,14 +1,15 @@
 include = "signoff/corr_array.limits.toml"
 design = "designs/corr_array.json"
 
-# the routed database; CI points it at the placed one with -D database=...
+# the routed database and its GDS; CI points at the placed database with -D database=...
 [vars]
 database = "build/corr_array/results/base/6_final.odb"
+gds = "build/corr_array/results/base/6_final.gds"
 
 [files]
 synth = "build/corr_array/results/base/1_2_yosys.v"
 odb = "$database"
-gds = "build/corr_array/results/base/6_final.gds"
+gds = "$gds"
 
 [[mode]]
 name = "func"

@@ -2,14 +2,17 @@ include = "signoff/frieze_corr.limits.toml"
 design = "design.json"
 patience = 4
 
-# the routed database; CI points it at the placed one with -D database=...
+# the routed database and its GDS; CI points at the placed database with -D database=...
 [vars]
 database = "build/frieze_corr/results/base/6_final.odb"
+gds = "build/frieze_corr/results/base/6_final.gds"
+array_gds = "build/corr_array/results/base/6_final.gds"
+array_report = "build/signoff/corr_array/report.json"
 
 [files]
 synth = "build/frieze_corr/results/base/1_2_yosys.v"
 odb = "$database"
-gds = "build/frieze_corr/results/base/6_final.gds"
+gds = "$gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -47,14 +50,20 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "corr_array"
 lef = "build/corr_array/views/corr_array.lef"
-gds = "build/corr_array/results/base/6_final.gds"
+gds = "$array_gds"
+report = "$array_report"
 lib = { slow = "build/corr_array/views/corr_array_slow.lib", typical = "build/corr_array/views/corr_array_typ.lib", fast = "build/corr_array/views/corr_array_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_core/u_array/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are replaced and stitched in the flow after synthesis"
+reason = "scan chains are replaced and stitched in the flow after synthesis, through the array's own scan ports; the array's scan inputs are read only while its scan enable is high, which the array's own equivalence run holds low"
+
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
 
 # capture: the scan capture cycle, every register on core_clk at the test period
 [[timing.clock]]
@@ -68,3 +77,50 @@ name = ["*"]
 modes = ["capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# output pads: the board's 10 pF lies above the pads' own capacitance limit (2.1 pF on the 16 mA pad),
+# inside their delay tables, which reach 15 pF
+[[timing.macro_pin]]
+name = ["u_pad_fe_ctrl_*/pad", "u_pad_scan_out_*/pad", "u_pad_dl_*/pad"]
+reason = "the specification's 10 pF board load on every output lies inside the pad's delay tables (up to 15 pF) but above its own Liberty limit"
+
+# clock-domain crossings of the functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_input.u_sample_fifo.write_gray", "u_core.u_input.u_sample_fifo.write_count[3]",
+  "u_core.u_link.u_fifo.write_gray", "u_core.u_link.u_fifo.write_pointer[3]",
+  "u_core.u_link.u_fifo.read_gray", "u_core.u_link.u_fifo.read_pointer[3]"]
+reason = "Gray pointers of the sample FIFO (rx_clk to core_clk) and the uplink FIFO (both ways); synthesis merges each Gray MSB with the binary MSB, so those registers are named too"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link.u_config.load_request", "u_core.u_input.u_run_control.load_ack"]
+reason = "configuration load request into rx_clk and its acknowledge back to core_clk, both held until seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset pad, released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.restart_busy"]
+reason = "a commanded restart resets the rx_clk side through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.u_rx_reset_sync.data_out", "u_core.u_input.u_sample_fifo.entry", "u_core.u_link.u_receiver.valid_in"]
+to = ["scan_out"]
+reason = "last registers of scan chains; scan_out carries shift data only, in the shift mode, where every register runs on core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_input.u_sample_fifo.entry", "u_core.u_link.u_fifo.entries"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link.u_config.cfg_run", "u_core.u_link.u_config.cfg_int_length", "u_core.u_link.u_config.cfg_guard",
+  "u_core.u_link.u_config.cfg_cal_period", "u_core.u_link.u_config.cfg_cal_state", "u_core.u_link.u_config.cfg_obs_state"]
+reason = "shadow configuration, held still while a load is requested and taken by rx_clk only on the synchronized request"

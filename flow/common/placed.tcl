@@ -1,12 +1,15 @@
 # repair buffers added after the grid join the supplies; global_connect passes over dont_touch
-# cells, so the kept forwarded-clock buffer is released for it
-set kept [get_cells -quiet -hierarchical *u_dl_clock_buffer/u_cell]
-if { [llength $kept] > 0 } {
-  unset_dont_touch $kept
+# cells (the forwarded clock's buffer and delay cell), so those are released for it
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
 }
 global_connect
-if { [llength $kept] > 0 } {
-  set_dont_touch $kept
+foreach inst $kept {
+  $inst setDoNotTouch 1
 }
 
 # timing and size at each corner, for runs/; later stages name themselves and their parasitics

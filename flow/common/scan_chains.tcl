@@ -198,12 +198,19 @@ if { $array == "NULL" } {
     set in_net [[$block findBTerm scan_in\[$chain\]] getNet]
     set last_net [stitch scan_chain$chain $in_net $part]
 
-    # the port loses its tie cell and takes the last register's output
+    # the port loses its tie cell and takes the last register's output through a buffer of its own,
+    # since the port leaves the block
     set out_port [$block findBTerm scan_out\[$chain\]]
     set old_net [$out_port getNet]
     set tie [net_driver $old_net]
     $out_port disconnect
-    $out_port connect $last_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_out${chain}_buffer]
+    $buffer setLocation {*}[[lindex $part end 0] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $last_net
+    set port_net [make_net scan_out${chain}_port]
+    [$buffer findITerm X] connect $port_net
+    $out_port connect $port_net
     if { $tie != "NULL" } {
       odb::dbInst_destroy [$tie getInst]
     }

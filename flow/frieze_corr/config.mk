@@ -58,14 +58,20 @@ export PLACE_DENSITY = 0.6
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+# sign-off extracts the slow corner at 1.12 times the rules' capacitance and holds the SRAM pins to
+# their own slew and capacitance limits, so repair aims inside both
+export SETUP_SLACK_MARGIN = 0.15
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placed.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_chains.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# levels balanced across the clock gates and the inverters of the falling-edge registers
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -balance_levels
 export HOLD_SLACK_MARGIN = 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
@@ -73,6 +79,9 @@ export TREE_SDC_FILE = $(CURDIR)/constraints/frieze_corr/flow.sdc
 
 # global route
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# a single overflowing gcell beside the array's edge stops the incremental route inside repair;
+# the detailed router clears it
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/array_antennas.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/routed.tcl
 

@@ -27,20 +27,24 @@ set pad_order(IO_EAST) {
 set pad_order(IO_NORTH) {VDD VSS scan_in[0] scan_in[1] IOVDD core_clk rst_n IOVSS scan_in[2] scan_in[3] VSS VDD}
 set pad_order(IO_SOUTH) {VDD VSS scan_out[0] scan_out[1] IOVDD scan_en test_mode IOVSS scan_out[2] scan_out[3] VSS VDD}
 
-# signal pads are found through the port on their pad pin, supply pads by master, in name order
+# signal pads are found through the port on their pad pin, supply pads by master and by the edge
+# that their name gives (u_pad_vss_west0), in name order
 set block [ord::get_db_block]
 set supply_master(VDD) sg13g2_IOPadVdd
 set supply_master(VSS) sg13g2_IOPadVss
 set supply_master(IOVDD) sg13g2_IOPadIOVdd
 set supply_master(IOVSS) sg13g2_IOPadIOVss
 foreach supply {VDD VSS IOVDD IOVSS} {
-  set supply_pads($supply) {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] == $supply_master($supply) } {
-      lappend supply_pads($supply) [$inst getName]
+  foreach row {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
+    set edge [string tolower [string range $row 3 end]]
+    set names {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getName] == $supply_master($supply) && [string match *_${edge}* [$inst getName]] } {
+        lappend names [$inst getName]
+      }
     }
+    set supply_pads($supply,$row) [lsort -dictionary $names]
   }
-  set supply_pads($supply) [lsort -dictionary $supply_pads($supply)]
 }
 
 proc pad_of_port { block port } {
@@ -72,15 +76,24 @@ foreach row {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
   }
   set index 0
   foreach name $pad_order($row) {
-    if { [info exists supply_pads($name)] } {
-      set pad [lindex $supply_pads($name) 0]
-      set supply_pads($name) [lrange $supply_pads($name) 1 end]
+    if { [info exists supply_pads($name,$row)] } {
+      if { [llength $supply_pads($name,$row)] == 0 } {
+        utl::error FLW 903 "pad ring: no $name pad left for [string tolower $row]"
+      }
+      set pad [lindex $supply_pads($name,$row) 0]
+      set supply_pads($name,$row) [lrange $supply_pads($name,$row) 1 end]
     } else {
       set pad [pad_of_port $block $name]
     }
     place_pad -row $row -location [expr { $start + $index * $pitch }] $pad
     lappend pads $pad
     incr index
+  }
+}
+
+foreach key [array names supply_pads] {
+  if { [llength $supply_pads($key)] > 0 } {
+    utl::error FLW 904 "pad ring: unplaced supply pads $supply_pads($key)"
   }
 }
 

@@ -1,0 +1,64 @@
+Scan shift simulation
+=====================
+
+Each of the four scan chains runs from its ``scan_in`` pad through top
+registers (the head), through the chain of the same index in ``corr_array``
+and through more top registers (the tail) to its ``scan_out`` pad.
+``scripts/scan_shift.sh`` checks on the routed netlists of both levels that a
+pattern shifted in at ``scan_in`` comes out at ``scan_out`` after exactly the
+chain's length, on all four chains at once.
+
+The length comes from the netlists. Each chain is traced in OpenSTA from the
+``scan_out`` pad back through the SCD pins to the ``scan_in`` pad, passing
+buffers, inverters and lockup latches, and every scan register must lie on
+one chain. With ``test_mode`` and ``scan_en`` at 1, each register is
+classed as rising or falling on ``core_clk``. ``scan_in`` is set a quarter
+cycle after a rising edge, so the falling-edge registers at the start of a
+chain take the first bit half a cycle later and the next rising register half
+a cycle after that. Such a chain is one cycle shorter than its register count.
+Lockup latches add no cycle.
+
+The chains of the last routed run (``6_final.v`` of ``frieze_corr`` and
+``corr_array``), as the script printed them:
+
+===== ========= ==== ===== ==== ======= ============== ======
+Chain Registers Head Array Tail Falling Lockup latches Length
+===== ========= ==== ===== ==== ======= ============== ======
+0     2321      562  1196  563  16      2              2320
+1     2321      562  1196  563  0       2              2321
+2     2322      563  1196  563  0       0              2322
+3     2321      563  1195  563  9       1              2320
+===== ========= ==== ===== ==== ======= ============== ======
+
+No chain has an inverter on its shift path, and all 9285 scan registers are
+on a chain.
+
+The simulation runs in Verilator on cell models that Yosys writes from the
+kit's typical liberty files. The clock gate is modelled in the testbench and
+the SRAM macros are empty. ``core_clk`` runs at 40 ns with ``rst_n`` held
+high, and each chain shifts a 4644-bit pseudo-random pattern (twice the
+longest chain) for 6966 cycles::
+
+  PASS scan shift: 4644-bit pattern through chains of 2320, 2321, 2322 and 2320 cycles
+
+The run took 44 s, nearly all of it spent building the simulator.
+
+Failures
+--------
+
+``--break sce`` ties the scan enable of the first array register low in a
+copy of the array netlist. The trace still passes, and the simulation exits 1::
+
+  broken chain: SCE of \control_clear$_DFF_PN0_ tied low
+  FAIL chain 1: 2273 of 4644 bits differ after 2321 cycles (first at pattern bit 0), no delay reproduces the pattern
+  FAIL scan shift: shift simulation in build/scan_shift/broken_sce/sim.log
+
+``--break scd`` connects the SCD pin of the same register to its D net. The
+trace then ends on another chain's pad, and the script exits 1::
+
+  broken chain: SCD of \control_clear$_DFF_PN0_ moved to net505
+  FAIL chain 1 starts at pad u_pad_scan_in_2 on scan_in[2] instead of scan_in[1]
+  FAIL scan shift: chain trace did not complete
+
+When a netlist is missing, the script exits 1 with
+``FAIL scan shift: netlist build/scan_shift/missing.v missing or empty``.
