@@ -78,7 +78,9 @@ build/frieze_corr/stamps/place.sum: build/frieze_corr/stamps/floorplan.sum FORCE
 
 build/frieze_corr/stamps/cts.sum: build/frieze_corr/stamps/place.sum FORCE
 	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "clock" $< flow/common/cts_repair.tcl flow/common/placed.tcl \
-	  $(wildcard flow/frieze_corr/clock_tree*.tcl) flow/frieze_corr/downlink_hold.tcl
+	  $(wildcard flow/frieze_corr/clock_tree*.tcl) flow/frieze_corr/mode_hold.tcl \
+	  constraints/frieze_corr/shift.sdc constraints/frieze_corr/capture.sdc constraints/frieze_corr/test_ports.sdc \
+	  constraints/frieze_corr/environment.sdc
 
 build/frieze_corr/stamps/grt.sum: build/frieze_corr/stamps/cts.sum FORCE
 	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "global" $< flow/common/layers.tcl flow/common/routed.tcl \
@@ -113,15 +115,16 @@ build/%/cts.odb: build/%/stamps/cts.sum build/%/placed.odb
 	$(call orfs,$*) do-cts
 	cp build/$*/$(call ORFS_RESULTS,$*)/4_cts.odb $@
 
-# the top's downlink registers get their hold repair in a session of each corner alone
+# the top's downlink registers and its test modes get their hold repair in a session of each corner
+# alone, one mode at a time
 build/frieze_corr/cts.odb: build/frieze_corr/stamps/cts.sum build/frieze_corr/placed.odb
 	$(call orfs,frieze_corr) clean_cts
 	$(call orfs,frieze_corr) do-cts
-	for corner in slow fast; do \
-	  rm -f $(FRIEZE_CORR_RESULTS)/4_2_downlink_hold.odb; \
-	  $(call orfs,frieze_corr) run RUN_SCRIPT=$(CURDIR)/flow/frieze_corr/downlink_hold.tcl CORNERS=$$corner \
-	    RUN_LOG_NAME_STEM=4_2_downlink_hold_$$corner || exit 1; \
-	  mv $(FRIEZE_CORR_RESULTS)/4_2_downlink_hold.odb $(FRIEZE_CORR_RESULTS)/4_cts.odb || exit 1; \
+	for pass in func:slow func:fast capture:slow capture:fast shift:slow shift:fast; do \
+	  rm -f $(FRIEZE_CORR_RESULTS)/4_2_mode_hold.odb; \
+	  $(call orfs,frieze_corr) run RUN_SCRIPT=$(CURDIR)/flow/frieze_corr/mode_hold.tcl \
+	    HOLD_MODE=$${pass%:*} CORNERS=$${pass#*:} RUN_LOG_NAME_STEM=4_2_hold_$${pass%:*}_$${pass#*:} || exit 1; \
+	  mv $(FRIEZE_CORR_RESULTS)/4_2_mode_hold.odb $(FRIEZE_CORR_RESULTS)/4_cts.odb || exit 1; \
 	done
 	cp $(FRIEZE_CORR_RESULTS)/4_cts.odb $@
 
@@ -139,6 +142,21 @@ build/%/final.odb: build/%/stamps/final.sum build/%/routed.odb
 	rm -f build/$*/$(call ORFS_RESULTS,$*)/6_*
 	$(call orfs,$*) do-finish
 	cp build/$*/$(call ORFS_RESULTS,$*)/6_final.odb $@
+
+# GDS: the flow's merge at each level; the top's merge takes the array's GDS, and its seal ring and
+# fill are added in its own cell
+.PHONY: gds
+gds: $(CORR_ARRAY_RESULTS)/6_final.gds $(FRIEZE_CORR_RESULTS)/6_final.gds
+
+$(CORR_ARRAY_RESULTS)/6_final.gds: build/corr_array/final.odb
+	rm -f $@ $(CORR_ARRAY_RESULTS)/6_1_merged.gds
+	$(call orfs,corr_array) do-gds
+
+$(FRIEZE_CORR_RESULTS)/6_final.gds: build/frieze_corr/final.odb $(CORR_ARRAY_RESULTS)/6_final.gds \
+  flow/frieze_corr/seal_fill.sh flow/frieze_corr/fill.py
+	rm -f $@ $(FRIEZE_CORR_RESULTS)/6_1_merged.gds
+	$(call orfs,frieze_corr) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	flow/frieze_corr/seal_fill.sh $(FRIEZE_CORR_RESULTS)/6_final.def $(FRIEZE_CORR_RESULTS)/6_1_merged.gds $@
 
 # the array's views, one corner a session, from the routed block with its extracted parasitics and
 # a clock-only SDC; the checks of every landing take them from the placed block instead

@@ -492,3 +492,10 @@ With ``test_mode`` high, every register is clocked from ``core_clk`` and
 every reset comes straight from ``rst_n``. With ``scan_en`` also high, the
 four scan chains shift one bit per ``core_clk`` cycle from ``scan_in`` to
 ``scan_out``. In operation both are held at 0.
+
+The chains are 2,320 to 2,322 cycles long, as ``scripts/scan_shift.sh``
+traces them in the routed netlists. The downlink outputs (``dl_data``,
+``dl_valid``) are launched on the falling edge of ``core_clk`` in the test
+modes and carry no scan data, so a test program strobes them only in
+functional tests. Every other output is timed to the tester's strobe at
+40% of the 40 ns test period.

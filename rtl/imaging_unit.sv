@@ -47,6 +47,7 @@ module imaging_unit (
   logic        product_last;
 
   logic [3:0]  read_select;
+  logic [3:0]  read_select_next;
   logic [8:0]  read_address;
   logic [7:0][63:0] macro_data;
   logic [7:0][63:0] capture;
@@ -62,6 +63,9 @@ module imaging_unit (
   logic [11:0] write_address;
   logic [63:0] write_data;
   logic        write_go;
+  logic        pending_next;
+  logic [11:0] address_next;
+  logic [7:0]  write_now;
 
   logic [1:0]  pixel_valid;
   logic [1:0][15:0] pixel;
@@ -145,6 +149,8 @@ module imaging_unit (
   end
 
   // visibility word every second cycle, G-matrix word every fourth
+  assign read_select_next = (fetch && step[1:0] == 2'd1) ? 4'(1 << step[12:11]) : 4'd0;
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       imaging_read_enable <= 1'b0;
@@ -154,7 +160,7 @@ module imaging_unit (
     end else begin
       imaging_read_enable <= fetch && !step[0];
       imaging_read_address <= {image_half, step[7:1]};
-      read_select <= (fetch && step[1:0] == 2'd1) ? 4'(1 << step[12:11]) : 4'd0;
+      read_select <= read_select_next;
       read_address <= step[10:2];
     end
   end
@@ -174,8 +180,21 @@ module imaging_unit (
     end
   end
 
-  // G-matrix writes wait for a cycle without a read of their memory
-  assign write_go = write_pending && !read_select[write_address[10:9]];
+  // G-matrix writes wait for a cycle without a read of their memory. The choice is registered one
+  // cycle ahead, from the next read select, so that each memory's enable comes from a register.
+  assign write_go = |write_now;
+  assign pending_next = gmatrix_write_valid || (write_pending && !write_go);
+  assign address_next = gmatrix_write_valid ? gmatrix_write_address : write_address;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_now <= 8'd0;
+    end else if (pending_next && !read_select_next[address_next[10:9]]) begin
+      write_now <= 8'(1 << address_next[11:9]);
+    end else begin
+      write_now <= 8'd0;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,7 +215,7 @@ module imaging_unit (
     logic write;
 
     assign read = read_select[index % 4];
-    assign write = write_go && write_address[11:9] == 3'(index);
+    assign write = write_now[index];
 
     sram_1p_512x64 u_gmatrix (
       .clock        (core_clk),

@@ -31,6 +31,19 @@ run level       RTL       stage     WNS ns  TNS ns     hold ns  DRC   overflow  
 10  frieze_corr 671a10e   cts       -0.094  -0.094     +0.053   n/a   not run                        0.602 mm2, flat 49.1%
 10  frieze_corr 671a10e   grt       -0.143  n/r        +0.065   n/a   0 (8.6% used, Metal2 18.3%)    0.620 mm2, flat 49.4%
 10  frieze_corr 671a10e   final     -0.536  -0.536     +0.039   0     0                              0.620 mm2, flat 49.4%
+11  corr_array  ce27e0e   placed    +0.267  0          +0.047   n/a   not run                        0.454 mm2, 56% of block
+11  corr_array  ce27e0e   cts       +0.001  0          +0.080   n/a   not run                        0.506 mm2, 62% of block
+11  corr_array  ce27e0e   grt       +0.004  0          +0.084   n/a   0 (23.0% used, Metal2 60.6%)   0.508 mm2, 62% of block
+11  corr_array  ce27e0e   final     +1.922  0          +0.077   0     0                              0.508 mm2, 62% of block
+12  frieze_corr ce27e0e   placed    +0.592  0          -0.620   n/a   not run                        0.547 mm2, flat 48.5%
+12  frieze_corr ce27e0e   cts       +0.006  0          +0.080   n/a   not run                        0.611 mm2, flat 49.3%
+12  frieze_corr ce27e0e   grt       -0.144  -0.000     +0.041   n/a   0 (8.9% used, Metal2 18.6%)    0.631 mm2, flat 49.6%
+12  frieze_corr ce27e0e   final     -0.101  -0.101     +0.002   0     0                              0.632 mm2, flat 49.6%
+13  frieze_corr ce27e0e   grt       n/a     n/a        n/a      n/a   stopped in repair (GRT-0232)   n/a
+14  frieze_corr working   placed    +0.828  0          -0.610   n/a   not run                        0.548 mm2
+14  frieze_corr working   cts       +0.152  0          +0.080   n/a   not run                        0.613 mm2
+14  frieze_corr working   grt       -0.056  -0.000     +0.026   n/a   0 (8.9% used)                  0.632 mm2, flat 49.7%
+14  frieze_corr working   final     -0.980  -1.923     -0.016   0     0                              0.632 mm2, flat 49.7%
 === =========== ========= ========= ======= ========== ======== ===== ============================== ======================
 
 "working" is the RTL of the working tree after 9bb01f0, with the array and
@@ -73,8 +86,25 @@ one setup miss is the imaging ``product_index`` path, and with the
 functional mode's SDC the downlink registers miss hold by 0.395 ns at the
 fast corner, which the flow SDC's exception hid (``top_clock_tree.rst``).
 
+Run 11 is the array with a buffer on each scan output and the one
+over-wide tree buffer split. Its final row is the sign-off run's (slow
+setup, fast hold, extracted at 1.12 and 0.88 times the rules'
+capacitance); the flow's own final estimate was +0.21 ns lower. Run 12 is
+the top with the imaging coefficient stage (``imaging_pipeline.rst``), and
+its final row is sign-off's functional mode: one path, the sample-path
+clear into an accumulator SRAM's enable, misses by 0.101 ns, since sign-off
+reads 12% more capacitance than the flow repairs against
+(``top_signoff_first.rst``). Run 13 added the slow corner's downlink hold
+pass and stopped in global route. Run 14 has the clear registered in the
+readout unit, a setup margin of 0.15 ns, larger slew and capacitance
+margins, levels balanced in the tree and congestion allowed in the
+incremental route. Its final row is sign-off's: the G-matrix write decision
+into every SRAM's enable misses by 0.98 ns behind a hold delay cell, which
+the next run removes by registering the decision (``top_signoff_first.rst``).
+
 Records: ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
 (run 5), ``floorplan_check.rst`` (run 7), ``array_route.rst`` (run 8),
-``top_clock_tree.rst`` (runs 9 and 10). Pictures of runs 5 and 7: ``corr_array_placed.png``,
+``top_clock_tree.rst`` (runs 9 and 10), ``imaging_pipeline.rst`` (runs 10 and 12),
+``top_signoff_first.rst`` (runs 12 and 14), ``scan_shift.rst``, ``flat_timing.rst``. Pictures of runs 5 and 7: ``corr_array_placed.png``,
 ``frieze_corr_placed.png``; of runs 8 and 10: ``corr_array_routed.png``,
 ``frieze_corr_routed.png``.

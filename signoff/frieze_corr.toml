@@ -14,6 +14,10 @@ synth = "build/frieze_corr/results/base/1_2_yosys.v"
 odb = "$database"
 gds = "$gds"
 
+# the kit's extra rules run only at the release, as for any die over 10,000 cells
+[decks]
+extra_rules = false
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
@@ -107,12 +111,6 @@ reason = "the chip reset pad, released by a synchronizer in each domain"
 scheme = "reset"
 from = ["u_core.u_clock_reset.restart_busy"]
 reason = "a commanded restart resets the rx_clk side through its reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_clock_reset.u_rx_reset_sync.data_out", "u_core.u_input.u_sample_fifo.entry", "u_core.u_link.u_receiver.valid_in"]
-to = ["scan_out"]
-reason = "last registers of scan chains; scan_out carries shift data only, in the shift mode, where every register runs on core_clk"
 
 [[crossing]]
 scheme = "qualified"

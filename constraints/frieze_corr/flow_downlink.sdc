@@ -17,7 +17,7 @@ if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
 # With both corners in one session the divided clock takes the slow latency up to its divider at the
 # fast corner too, about 3 ns of hold that does not exist, and repair would fill these paths with
 # delay cells. Hold into the downlink registers is repaired in a session of each corner alone
-# (flow/frieze_corr/downlink_hold.tcl), which sets single_corner_session.
+# (flow/frieze_corr/mode_hold.tcl), which sets single_corner_session.
 if { ![info exists ::single_corner_session] || !$::single_corner_session } {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dl_divided_clk]
 }

@@ -167,6 +167,63 @@ proc end_not_on_synchronizer { registers } {
   return $registers
 }
 
+# The top's chains end on a rising core_clk register that is no synchronizer stage, has a reset and
+# does not take an SRAM's output, so that the scan_out port, timed to core_clk, starts no crossing
+# in the functional mode and is known after reset.
+proc known_after_reset { inst } {
+  set reset [$inst findITerm RESET_B]
+  if { $reset == "NULL" || [$reset getNet] == "NULL" } {
+    return 0
+  }
+  set reset_driver [net_driver [$reset getNet]]
+  if { $reset_driver == "NULL" || [string match sg13g2_tie* [[[$reset_driver getInst] getMaster] getName]] } {
+    return 0
+  }
+  set data_driver [net_driver [[$inst findITerm D] getNet]]
+  return [expr { $data_driver == "NULL" || ![[[$data_driver getInst] getMaster] isBlock] }]
+}
+
+proc end_on_core_clock { registers core_source } {
+  for { set index [expr { [llength $registers] - 1 }] } { $index >= 0 } { incr index -1 } {
+    lassign [lindex $registers $index] inst x y source inverted
+    if { $source == $core_source && !$inverted && ![regexp {/(stage[0-9]|data_out)\$} [$inst getName]] && [known_after_reset $inst] } {
+      return [concat [lreplace $registers $index $index] [list [lindex $registers $index]]]
+    }
+  }
+  utl::error FLW 913 "scan: no core_clk register to end a chain on"
+}
+
+# A synchronizer's first stage shifts into its own second stage, so that it feeds no other register
+# in any mode; the second stage is moved up behind the first where the order parted them.
+proc synchronizers_together { registers } {
+  set index 0
+  while { $index < [llength $registers] } {
+    set name [[lindex $registers $index 0] getName]
+    set cut [string first "/stage0\$" $name]
+    if { $cut >= 0 } {
+      set prefix [string range $name 0 [expr { $cut - 1 }]]
+      set follower -1
+      for { set other 0 } { $other < [llength $registers] } { incr other } {
+        set other_name [[lindex $registers $other 0] getName]
+        if { [string first "$prefix/stage1\$" $other_name] == 0 || [string first "$prefix/data_out\$" $other_name] == 0 } {
+          set follower $other
+          break
+        }
+      }
+      if { $follower >= 0 && $follower != $index + 1 } {
+        set moved [lindex $registers $follower]
+        set registers [lreplace $registers $follower $follower]
+        if { $follower < $index } {
+          incr index -1
+        }
+        set registers [linsert $registers [expr { $index + 1 }] $moved]
+      }
+    }
+    incr index
+  }
+  return $registers
+}
+
 # scan registers and the array, if this level holds it
 set array NULL
 set registers {}
@@ -234,9 +291,9 @@ if { $array == "NULL" } {
     set rising [lsort -real -decreasing -index 2 [lsearch -all -inline -index 4 $strip 0]]
     set strip [concat $falling $rising]
     set head_length [expr { $length / 2 }]
-    set head [chain_part [lrange $strip 0 [expr { $head_length - 1 }]] rows $core_source 3]
+    set head [synchronizers_together [chain_part [lrange $strip 0 [expr { $head_length - 1 }]] rows $core_source 3]]
     set tail [chain_part [lrange $strip $head_length end] rows $core_source 1]
-    set tail [end_not_on_synchronizer $tail]
+    set tail [synchronizers_together [end_on_core_clock $tail $core_source]]
 
     # pad into the head, head into the array
     set array_in [$array findITerm scan_in\[$chain\]]

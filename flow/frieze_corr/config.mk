@@ -61,8 +61,8 @@ export TNS_END_PERCENT = 100
 # sign-off extracts the slow corner at 1.12 times the rules' capacitance and holds the SRAM pins to
 # their own slew and capacitance limits, so repair aims inside both
 export SETUP_SLACK_MARGIN = 0.15
-export CAP_MARGIN = 20
-export SLEW_MARGIN = 20
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 40
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placed.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_chains.tcl
@@ -72,7 +72,7 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 # levels balanced across the clock gates and the inverters of the falling-edge registers
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 100 -balance_levels
-export HOLD_SLACK_MARGIN = 0.08
+export HOLD_SLACK_MARGIN = 0.12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
 export TREE_SDC_FILE = $(CURDIR)/constraints/frieze_corr/flow.sdc
@@ -91,3 +91,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # run
 export OR_SEED = 7
+
+# stream: the array's GDS joins the SRAMs' in the merge
+export ADDITIONAL_GDS += $(CURDIR)/build/corr_array/results/base/6_final.gds
