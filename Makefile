@@ -15,7 +15,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR) PYTHON_EXE=$(PYTHON_EXE)
 
 .PHONY: all synth floorplan place cts grt route final abstract pictures clean FORCE
-all: final
+all: gds
 
 synth: build/corr_array/synth.v build/frieze_corr/synth.v
 floorplan: build/corr_array/floorplan.odb build/frieze_corr/floorplan.odb
@@ -239,7 +239,7 @@ check-routed: final
 	openroad -python -exit scripts/signal_layers.py build/corr_array/final.odb Metal5
 
 # the whole sign-off, array first, then the own checks; each runs whatever the one before gave
-signoff: final
+signoff: gds
 	status=0; \
 	signoff run signoff/corr_array.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/frieze_corr.toml -j $(SIGNOFF_CORES) || status=1; \

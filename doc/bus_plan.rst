@@ -4,10 +4,15 @@ Bus plan
 Two buses cross the core and carry the latency bounds of the chip: the
 sample bus from the west pads into every row of the array, and the readout
 bus from the array's rows to the accumulator SRAMs. Both are registered at
-every station below, and neither crosses an SRAM, so both stay on Metal2 to
-Metal4 and leave Metal5 and TopMetal1 over the memories to the power grid.
-The latencies are those measured by the chip testbench on the RTL. The
-layers are the plan's; the routed figures come with the first routed run.
+every station below, and neither crosses an SRAM, so neither needs Metal5
+or TopMetal1 over the memories, which stay with the power grid. Inside the
+array, which routes up to Metal5, the router puts part of both buses on
+Metal5.
+The latencies in cycles are those that the chip testbench measures, on the
+RTL and on the routed netlist (sign-off's gate-level run). The delays and
+layers below are those of routed run 18 at the slow corner, from
+``scripts/bus_latency.tcl`` and ``scripts/bus_layers.tcl``
+(``runs/bus_latency.rpt``).
 
 Sample bus
 ----------
@@ -30,7 +35,25 @@ control station
 
 Measured pad to row register: 3.00 to 3.32 rx cycles over eight snapshots
 at different clock phases (bound 5, equal for all elements by
-construction). Layers: Metal2 to Metal4, planned.
+construction).
+
+================================ ============ ============ ==============================
+segment, run 18                  delay (ns)   slack (ns)   routed wire (mm), Metal2/3/4/5
+================================ ============ ============ ==============================
+pads to I capture                9.77         +0.60        3.0 / 1.6 / 1.5 / 0.0
+pads to FIFO entry (Q)           10.08        -0.48        4.4 / 2.7 / 1.8 / 0.0
+FIFO entry to read register      4.07         +4.29        2.7 / 2.5 / 3.4 / 0.0
+read register to output register 3.00         +4.84        0.9 / 1.0 / 0.8 / 0.0
+output register to array entry   1.50         +6.31        2.0 / 3.3 / 3.2 / 0.8
+array entry to trunk             0.62         +7.29        0.3 / 1.0 / 0.0 / 1.7
+trunk to row registers           2.09         +5.77        3.3 / 21.0 / 35.6 / 13.6
+================================ ============ ============ ==============================
+
+The two pad segments carry the hold delay cells that the 1.0 ns input hold
+needs against a capture clock 3.4 to 3.8 ns behind the ``rx_clk`` pad, and
+the Q segment misses setup by 0.48 ns. Inside the array the trunk reaches
+the rows on Metal3 to Metal5, since the array routes up to Metal5. No bus
+net uses TopMetal1.
 
 Readout bus
 -----------
@@ -52,8 +75,22 @@ accumulator write            SRAM port B              7
 ============================ ======================== ===========================
 
 Measured: 7 core cycles from select to write (bound 8) and 295 cycles from
-loading the holding registers to the last write (bound 300). Layers: Metal2
-to Metal4, planned.
+loading the holding registers to the last write (bound 300).
+
+=================================== ============ ============ ==============================
+segment, run 18                     delay (ns)   slack (ns)   routed wire (mm), Metal2/3/4/5
+=================================== ============ ============ ==============================
+select to row mux                   3.73         +4.15        8.4 / 16.4 / 26.0 / 3.2
+row mux to column stage             1.91         +5.93        0.5 / 2.0 / 8.3 / 2.2
+column stage to array output        0.80         +7.23        0.2 / 0.5 / 0.3 / 0.0
+array output to readout input       0.65         +6.88        1.1 / 1.9 / 0.3 / 0.5
+readout input to SRAM read port     5.68         +1.10        1.4 / 1.8 / 1.6 / 0.6
+SRAM read to read-data capture      7.04         +2.11        1.8 / 1.0 / 0.6 / 0.1
+read-data capture to sum register   5.42         +2.59        0.6 / 1.3 / 0.0 / 0.0
+sum register to SRAM write port     1.49         +5.12        3.0 / 4.2 / 2.3 / 1.3
+=================================== ============ ============ ==============================
+
+The readout bus meets setup at every station with at least 1.10 ns.
 
 Other long paths
 ----------------

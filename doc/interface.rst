@@ -493,7 +493,7 @@ every reset comes straight from ``rst_n``. With ``scan_en`` also high, the
 four scan chains shift one bit per ``core_clk`` cycle from ``scan_in`` to
 ``scan_out``. In operation both are held at 0.
 
-The chains are 2,320 to 2,322 cycles long, as ``scripts/scan_shift.sh``
+The chains are 2,358 to 2,360 cycles long, as ``scripts/scan_shift.sh``
 traces them in the routed netlists. The downlink outputs (``dl_data``,
 ``dl_valid``) are launched on the falling edge of ``core_clk`` in the test
 modes and carry no scan data, so a test program strobes them only in

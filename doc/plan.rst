@@ -393,8 +393,16 @@ SRAM. The first placement of the full RTL measured 0.986 mm2 of cells (0.539
 in the top, 0.447 in the array) beside 1.601 mm2 of SRAM. With 17.5% more
 cell area for the clock tree, scan stitching and repair, the middle of the
 15 to 20% seen on this kit, the core needs 5.52 mm2, so it is 2,660 um wide
-and the die is 3,380 um by 2,800 um. The width is fixed again at RTL freeze
-from the final cell area.
+and the die is 3,380 um by 2,800 um.
+
+At RTL freeze the routed chip of the frozen RTL (run 18) measured 0.652
+mm2 of cells in the top and 0.507 mm2 in the array (scan, clock trees and
+repair included, no filler) beside 1.601 mm2 of SRAM: 2.760 mm2, or 50.01%
+of the 5.519 mm2 core (2,659.68 um by 2,075.22 um of rows, in a 3,380 um by
+2,800 um die). 50% needs 5.520 mm2, a core 2,660.0 um wide. The outline
+stands, and the 0.01 point over is to be taken back in the flow: the 40%
+slew margin that only the SRAM pins need buffers every net (5,656 buffers,
+``runs/rtl_freeze.rst``).
 
 Core coordinates, x east and y north:
 

@@ -44,6 +44,14 @@ run level       RTL       stage     WNS ns  TNS ns     hold ns  DRC   overflow  
 14  frieze_corr working   cts       +0.152  0          +0.080   n/a   not run                        0.613 mm2
 14  frieze_corr working   grt       -0.056  -0.000     +0.026   n/a   0 (8.9% used)                  0.632 mm2, flat 49.7%
 14  frieze_corr working   final     -0.980  -1.923     -0.016   0     0                              0.632 mm2, flat 49.7%
+16  frieze_corr a1dc53c   placed    +0.873  0          -0.624   n/a   not run                        0.548 mm2
+16  frieze_corr a1dc53c   cts       +0.125  0          +0.119   n/a   not run                        0.615 mm2
+16  frieze_corr a1dc53c   grt       -0.079  -0.000     +0.009   n/a   0 (9.0% used)                  0.650 mm2
+16  frieze_corr a1dc53c   final     +0.208  0          +0.025   0     0                              0.651 mm2, flat 50.0%
+18  frieze_corr a1dc53c   placed    +0.867  0          -0.617   n/a   not run                        0.548 mm2
+18  frieze_corr a1dc53c   cts       +0.115  0          +0.112   n/a   not run                        0.615 mm2
+18  frieze_corr a1dc53c   grt       +0.040  0          -0.076   n/a   0 (9.1% used)                  0.650 mm2
+18  frieze_corr a1dc53c   final     -0.453  -5.832     +0.052   0     0                              0.652 mm2, flat 50.01%
 === =========== ========= ========= ======= ========== ======== ===== ============================== ======================
 
 "working" is the RTL of the working tree after 9bb01f0, with the array and
@@ -102,9 +110,23 @@ incremental route. Its final row is sign-off's: the G-matrix write decision
 into every SRAM's enable misses by 0.98 ns behind a hold delay cell, which
 the next run removes by registering the decision (``top_signoff_first.rst``).
 
+Runs 15 and 17 were stopped at their clock trees to take later fixes, and
+the array's rebuild that run 17 started was stopped too, so the array stays
+run 11's signed-off block. Run 16 is the first top whose functional mode
+meets setup and hold at sign-off (+0.208 ns setup at slow, +0.025 ns hold at
+fast), with the G-matrix write decision registered and hold repaired in the
+test modes, at the test ports' timing from the registers' mean clock
+arrival. Sign-off's port budgets count from the pad edge, so run 18 went
+back to pad timing; its capture-mode hold pass then filled the ``rx_sample``
+inputs with delay cells against a capture clock 5 ns behind the pad, and
+functional setup into the FIFO's Q entries missed by 0.453 ns
+(``top_run18.rst``). Run 18 is the last routed top of this RTL, streamed to
+GDS with seal ring and fill.
+
 Records: ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
 (run 5), ``floorplan_check.rst`` (run 7), ``array_route.rst`` (run 8),
 ``top_clock_tree.rst`` (runs 9 and 10), ``imaging_pipeline.rst`` (runs 10 and 12),
-``top_signoff_first.rst`` (runs 12 and 14), ``scan_shift.rst``, ``flat_timing.rst``. Pictures of runs 5 and 7: ``corr_array_placed.png``,
+``top_signoff_first.rst`` (runs 12 and 14), ``top_run18.rst`` (runs 16 and 18),
+``rtl_freeze.rst``, ``scan_shift.rst``, ``flat_timing.rst``, ``gds.rst``. Pictures of runs 5 and 7: ``corr_array_placed.png``,
 ``frieze_corr_placed.png``; of runs 8 and 10: ``corr_array_routed.png``,
 ``frieze_corr_routed.png``.

@@ -1,8 +1,12 @@
 import pya
 
 # klayout -zz -r fill.py -rd input=IN.gds -rd output=OUT.gds -rd top=CELL
+# net and instance names from the DEF are dropped: a wire that carries one does not merge with the
+# pads of its vias, so the array's metal falls apart into pieces where it is judged as a black box
+reading = pya.LoadLayoutOptions()
+reading.properties_enabled = False
 layout = pya.Layout()
-layout.read(input)
+layout.read(input, reading)
 top = layout.cell(top)
 if top is None:
     raise RuntimeError(f"fill.py: no top cell in {input}")
@@ -27,11 +31,16 @@ def fill_cell(name, shapes):
     return cell
 
 
+# four passes, each on a grid shifted by half a pitch; a free origin would leave the squares off the
+# 5 nm grid
 def place(cell, pitch, region):
-    rest, unfilled = pya.Region(), pya.Region()
     fill_box = pya.DBox(0, 0, *pitch).to_itype(layout.dbu)
-    top.fill_region(region, cell.cell_index(), fill_box, None, rest, pya.Vector(), unfilled)
-    return rest + unfilled
+    for x, y in ((0, 0), (0.5, 0), (0, 0.5), (0.5, 0.5)):
+        rest, unfilled = pya.Region(), pya.Region()
+        origin = pya.DPoint(x * pitch[0], y * pitch[1]).to_itype(layout.dbu)
+        top.fill_region(region, cell.cell_index(), fill_box, origin, rest, pya.Vector(), unfilled)
+        region = rest + unfilled
+    return region
 
 
 def report(cell):

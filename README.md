@@ -11,54 +11,61 @@ sends both to the instrument computer. It is built in IHP SG13G2 at
 
 <img src="runs/frieze_corr_routed.png" width="420" alt="frieze_corr routed: pad ring, corr_array on the west, accumulator and table SRAMs in the middle column, eight G-matrix SRAMs on the east">
 
-**Status: not signed off.** Both levels are routed with scan chains and
-clock trees. `corr_array` routes with no violation and passes sign-off's
-timing, routing, antenna, equivalence, crossing and structure checks. It
-still lacks a GDS and has two electrical misses. The routed top misses setup
-by 0.536 ns on one imaging path, and a fast-corner hold miss into the
-downlink registers is hidden by a flow exception. Every open item is listed
-in `signoff/pending`.
+**Status: not signed off.** `corr_array` is signed off: its routed block
+(run 11) gives SIGNOFF PASS, drc and lvs on its GDS included. The routed top
+(run 18) passes the netlist, crossing, bench, gate-level, electrical, power
+and IR checks. It misses functional setup by 0.453 ns on the receiver inputs
+and is open on test-mode timing and on clock skew at the receiver's capture
+registers, all from one cause, the clock path to those registers
+(`runs/top_run18.rst`). Every open item is in `signoff/pending`. The RTL is frozen at
+commit a1dc53c (`runs/rtl_freeze.rst`).
 
 ## Targets
 
-Slow corner (1.08 V, 125 C, 5% OCV) unless named otherwise.
+Slow corner (1.08 V, 125 C, 5% OCV, sign-off's extraction at 1.12 times
+the rules' capacitance) unless named otherwise. "Sign-off" is a
+`signoff run` on the named run's database.
 
 | target | specification | measured | where | commit |
 |---|---|---|---|---|
-| core clock | 8.68 ns, setup uncertainty 250 ps | corr_array routed: +1.61 ns (sign-off); top routed: -0.536 ns (flow, one path) | runs/corr_array_signoff.rst; runs/runs.rst run 10 | 9707df4 |
-| hold | 50 ps uncertainty, slow and fast | corr_array routed: +0.075 ns (sign-off); top: 0.395 ns miss into the downlink registers at the fast corner, hidden by a flow exception | runs/corr_array_signoff.rst; runs/top_clock_tree.rst | 9707df4 |
-| port budgets | rx 1.0/5.5 ns, uplink 1.5/15 ns, downlink 7/1 ns, fe_ctrl 13 ns | constrained; early sign-off passes at both levels; slack not measured | `signoff --early` | 81f7e0c |
-| sample latency | at most 5 rx cycles, equal for all elements | 3.31 rx cycles (RTL) | bench `test=snapshot` | 664aa8c |
-| readout latency | at most 8 core cycles | 7 (RTL) | bench `test=workload` | 664aa8c |
-| readout time | at most 300 core cycles | 295 (RTL) | bench `test=workload` | 664aa8c |
-| image time | 8,192 core cycles | 8,192 (RTL) | bench `test=workload` | 664aa8c |
-| utilization | 50%, flat | 46.9% placed, 49.4% routed (core 2,660 x 2,075 um) | `scripts/check_floorplan.py`; runs/runs.rst run 10 | 9707df4 |
-| cells | about 31,000 | 33,457 at synthesis, w = 7 | runs/counter_width.rst | a899f52 |
-| static IR drop | 3% per rail (2% top, 1% array) | not measured | | |
-| layers | signals Metal1 to TopMetal1, TopMetal2 power only | set in the flow | `scripts/check_floorplan.py` | 81f7e0c |
-| scan | four chains, full scan, clock gating | four chains of 2,321 to 2,322 registers through the array; shift not simulated | runs/array_route.rst | 9707df4 |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | `signoff --only mutants` | 664aa8c |
-| coverage | 90% lines and branches | 99.4% lines, 98.3% branches | `signoff --only coverage` | 664aa8c |
-
-The bench figures are from the RTL. The requirement to show both latency
-bounds on the routed netlist is open.
+| core clock, corr_array | 8.68 ns, setup uncertainty 250 ps | +1.922 ns setup, +0.077 ns hold (fast); SIGNOFF PASS | run 11, `runs/signoff.csv` | a1dc53c |
+| core clock, chip (functional mode) | 8.68 ns; hold at slow and fast | setup -0.453 ns (`rx_sample` into the sample FIFO's Q entries, 31 endpoints); hold met at slow and fast (flat: +0.052 ns fast). Run 16, timed with the test ports from the registers' clock: setup +0.208, hold +0.025 | run 18, sign-off | a1dc53c |
+| flat timing across both levels | slow and fast | slow setup -0.478 ns (`rx_sample` into the FIFO's Q entries), hold +0.240; fast setup +1.233, hold +0.052 | `runs/flat_timing_slow.rpt`, `runs/flat_timing_fast.rpt`, run 18 | a1dc53c |
+| test modes (shift, capture) | 40 ns, ports at 40% | shift and capture: recovery -2.14 ns from `rst_n`, setup -1.40 ns into the falling-edge capture registers, hold -2.49 ns at one `scan_in` register | run 18, sign-off | a1dc53c |
+| port budgets | rx 1.0/5.5 ns, uplink 1.5/15 ns, downlink 7/1 ns into 10 pF, fe_ctrl 13 ns | met in the functional mode except `rx_sample` into the Q entries (above) | run 18, sign-off | a1dc53c |
+| sample latency | at most 5 rx cycles, equal for all elements | 3.31 rx cycles, RTL and routed netlist | bench `test=snapshot`, sign-off gatesim, run 18 | a1dc53c |
+| readout latency | at most 8 core cycles | 7, RTL and routed netlist | bench `test=workload`, sign-off gatesim | a1dc53c |
+| readout time | at most 300 core cycles | 295 | bench `test=workload` | a1dc53c |
+| image time | 8,192 core cycles | 8,192 | bench `test=workload` | a1dc53c |
+| utilization | 50%, flat | 50.01% routed (cells 0.652 + 0.507 mm2, SRAM 1.601 mm2, core 5.519 mm2) | `scripts/check_floorplan.py`, run 18 | a1dc53c |
+| cells | about 31,000 (limits 34,000 top) | 29,474 top and 19,708 array at synthesis | sign-off `size` | a1dc53c |
+| static IR drop | 3% per rail (2% top, 1% array) | array 0.04%; top 0.48% (VDD), 0.41% (VSS), fed from the six supply pad pairs | sign-off `ir` | a1dc53c |
+| layers | signals Metal1 to TopMetal1, TopMetal2 power only | no routed signal wire above TopMetal1 (top) or Metal5 (array) | `scripts/signal_layers.py`, run 18 | a1dc53c |
+| scan | four chains, full scan, clock gating | four chains of 2,358 to 2,360 cycles through the array, shifted on the routed netlists | `scripts/scan_shift.sh`, run 18 | a1dc53c |
+| four-state reset | no control output unknown after reset | fails on the routed run 18: `scan_out[3]` unknown (its chain ends on an imaging register loaded from an SRAM); passed on run 12 | `scripts/four_state.sh` | a1dc53c |
+| mutants | sign-off's bars | pass (top and array) | sign-off `mutants` | a1dc53c |
+| coverage | 90% lines and branches | pass (top and array) | sign-off `coverage` | a1dc53c |
+| GDS | seal ring and fill | streamed at both levels; array drc and lvs pass; top: see `signoff/pending` | sign-off `drc`, `lvs`, run 18 | a1dc53c |
 
 ## Closed and open
 
 Closed: the specification (`doc/interface.rst`) and plan (`doc/plan.rst`),
 the design review table (`doc/design_review.rst`), a bit-exact reference
-model (`model/`), full-size RTL of both levels, the chip testbench with its
-nine runs, the counter width (7, from the first cell count), constraints for
-the func, shift and capture modes, and the flow through placement of both
-levels with pad ring, macro placement by query and power grids, scan
-chains, clock trees and routing of both levels, and the four-state reset
-simulation on the synthesized netlists.
+model (`model/`), full-size RTL of both levels (frozen), the chip
+testbench, constraints for the func, shift and capture modes, the flow of
+both levels to GDS with pad ring, macro placement by query, power grids,
+scan chains, clock trees, single-corner hold repair, routing and the top's
+seal ring and fill, `corr_array` signed off, the scan shift simulation, flat
+timing with clock arrivals and bus latencies, and the routed bus plan
+(`doc/bus_plan.rst`).
 
-Open: setup and hold closure of the routed top, GDS with seal ring and fill
-at both levels, DRC and LVS, the hand-off views, flat timing, power and IR
-drop, gate-level simulation, the scan shift simulation, the routed bus
-plan, and the four-state simulation on the routed netlists. See
-`signoff/pending`.
+Open, each in `signoff/pending` with its figure and cause: the receiver
+inputs' timing and port skew (the `rx_clk` tree puts the capture registers
+3.4 to 3.8 ns behind the pad, against 1.0 ns of input hold), reset recovery
+and removal in the test modes, the four-state check on the
+routed netlists, flat utilization 0.01 point over 50%, and the `routing`
+check's count of the bond pads' TopMetal2 as signal wiring, which is a
+fault of the check (`scripts/signal_layers.py` stands in).
 
 ## Use
 
@@ -70,8 +77,9 @@ SG13G2 kit at `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make` | builds `corr_array` through routing, writes its views, then the top |
+| `make gds` | streams both levels, the top with its seal ring and fill |
 | `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench and mutants, the flow through placement, early sign-off of both levels, macros and supplies of the placed levels, floorplan and scan targets |
-| `make signoff` | the whole `signoff` run of both levels (fails until routing exists) |
+| `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers) |
 | `make pictures` | placed and routed layout pictures in `runs/` |
 
 Results go to `build/`, which is best made a link to a cache folder.
