@@ -3,10 +3,9 @@ GDS of both levels
 
 Both levels are streamed from their final databases by the flow's own merge
 (ORFS ``do-gds``: KLayout's ``def2stream.py`` with the platform's ``.lyt``).
-The merge must run with ``RESULTS_DIR`` at the folder that holds
-``6_final.def``, because the generated ``.lyt`` names its LEF files relative
-to that folder. A DEF streamed from anywhere else loses its vias with no
-more than a warning.
+The generated ``.lyt`` names its LEF files relative to the folder of the
+DEF, so the merge runs with ``RESULTS_DIR`` at the folder that holds
+``6_final.def``.
 
 The array is streamed as it is, with no seal ring and no fill. The top's
 merge adds the kit's SRAM GDS (by path), the I/O and bond pad GDS and the
@@ -16,16 +15,21 @@ and fill in the top cell ``frieze_corr``:
 1. The kit's ``sealring.py`` draws the ring over the whole die
    (3,380 x 2,800 um). Its metal runs 32.2 to 36.4 um in from the edge and
    its corners reach 53.2 um, clear of the bond pads at 70 um.
-2. ``flow/frieze_corr/fill.py`` fills Activ with a GatPoly bar across each
-   square (4.6 x 4.8 um and 5.0 x 3.0 um on a 5.8 x 5.3 um pitch) outside
-   the cell outlines only. It then fills Metal1 to Metal5 over the whole
-   die in tiles of 100 um: squares of 3.6 um (4.6 um on Metal2) on a 5.2 um
-   pitch, then squares of 1 um on a 1.42 um pitch in what is left.
+2. ``flow/frieze_corr/fill.py`` drops the net and instance names that the
+   DEF reader attaches to shapes, then fills Activ with a GatPoly bar
+   across each square (4.6 x 4.8 um and 5.0 x 3.0 um on a 5.8 x 5.3 um
+   pitch) outside the cell outlines only. It fills Metal1 to Metal5 over
+   the whole die in tiles of 100 um: squares of 3.6 um (4.6 um on Metal2)
+   on a 5.2 um pitch, then squares of 1 um on a 1.42 um pitch in what is
+   left. Each size is placed in four passes on grids shifted by half a
+   pitch, so that every square stays on the 5 nm grid.
 3. The kit's ``filler.py`` fills TopMetal1 and TopMetal2.
 
 The kit's ``filler.py`` is not used below TopMetal1. Its Activ and GatPoly
-step does not finish on this die in reasonable time, and its metal squares
-leave the 800 um windows over the array at 12 to 24% on Metal1 to Metal5.
+step was not run, since on this die it had not ended after 27 minutes in an
+earlier attempt. Its metal step ran (6 minutes), but left 30 windows of
+800 um on Metal1 to Metal5 at 12.5 to 24.6%, against a minimum of 25%, most
+of them over the array.
 
 Commands
 --------
@@ -43,50 +47,79 @@ databases of both levels, with the ORFS variables that the Makefile's
     -D array_gds=... -D array_report=...
   python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=6_final.gds \
     --topcell=frieze_corr --density_only --density_thr=4
+  python3 flow/common/fill_windows.py 6_final.gds
+
+In the flow, ``make gds`` runs the same merge and ``seal_fill.sh`` on the
+results of both levels. ``fill.py`` stops with exit code 1 on a GDS with no
+seal ring (tried on the top's merged GDS).
 
 ===================================== =========
 step                                  time
 ===================================== =========
 array merge                           4 s
 top merge                             14 s
-seal ring, fill (``seal_fill.sh``)    2 min 45 s
+seal ring, fill (``seal_fill.sh``)    5 min
 array drc and lvs                     12 min
-kit density check of the top          14.5 min
-top drc and lvs                       see the run table
+kit density check of the top          15 min
+top drc and lvs                       37 min
 ===================================== =========
 
 Results
 -------
 
 The array's drc (862 KLayout rules, main and extra) and lvs passed with no
-marker. The pending rows ``corr_array:drc`` and ``corr_array:lvs`` still
-stand in the project's list of open items, and a run under that list marks
-both checks as failed for that reason alone. The run whose report the top
-reads was therefore made under a copy of the list without those two rows.
+marker, first on a copy in a folder of its own and then in the array's
+whole sign-off run (SIGNOFF PASS, recorded in ``runs/signoff.csv``), whose
+report the top's ``levels`` check reads.
 
-The top's results are in the run records (``top_run18.rst``) and in ``signoff/pending``.
+The top's drc ran the kit's main deck (591 rules) and its density rules.
+The extra rules are left to the release by the top's configuration. Both
+drc and lvs passed with no counted marker, and lvs compared 649,011
+instances, 37,492 nets and 52 ports. Sign-off noted and did not count 875
+Pad.fR markers (Metal2 to TopMetal2) where the kit's bond pads meet their
+I/O cells. The sign-off run on routed run 18, refilled, gave the same:
+drc, lvs and levels pass (2,244 s for drc on 8 cores).
+
+An earlier run of the top, with the extra rules, found two faults of the
+fill, both since removed:
+
+=========================== ======= ===================================================
+rule                        markers cause
+=========================== ======= ===================================================
+metal1, 3, 4, 5 filler      69,204  ``fill_region`` with a free origin set squares off
+Offgrid                             the 5 nm grid (first seen at x 3,286.451 um)
+M2.d, M3.d, M4.d            214     via pads inside the array (Metal2 from x 502 um,
+                                    y 1,333 um), left alone when sign-off rebuilds the
+                                    array's metal as a black box, since its wires carry
+                                    the DEF's net names and do not merge with the pads
+=========================== ======= ===================================================
+
+The array's own run finds no M2.d marker at those places. The extra rules
+were not run on the refilled GDS. That earlier run was stopped after
+106 minutes, with the latch-up rules still running after 91 minutes.
 
 The kit's density deck (``run_drc.py --density_only``) found no violation
-on the filled top. Global densities over the die (9.464 mm2):
+on the filled top. The global densities over the die (9.464 mm2) are the
+deck's, and the windows of 800 um are from ``flow/common/fill_windows.py``
+on the same GDS, since the deck reports only failing windows:
 
-========== ======= ======= =======
-layer      density minimum maximum
-========== ======= ======= =======
-Activ      39.28%  35%     55%
-GatPoly    17.88%  15%
-Metal1     48.13%  35%     60%
-Metal2     52.49%  35%     60%
-Metal3     49.30%  35%     60%
-Metal4     53.64%  35%     60%
-Metal5     53.78%  35%     60%
+========== ======= ======= ======= ============== ===============
+layer      density minimum maximum lowest window  highest window
+========== ======= ======= ======= ============== ===============
+Activ      39.22%  35%     55%     25.2%          50.3%
+GatPoly    17.84%  15%
+Metal1     43.47%  35%     60%     32.7%          51.2%
+Metal2     50.84%  35%     60%     27.0%          63.3%
+Metal3     48.11%  35%     60%     26.8%          55.6%
+Metal4     52.40%  35%     60%     30.6%          59.9%
+Metal5     52.52%  35%     60%     39.1%          58.3%
 TopMetal1  42.79%  25%     70%
 TopMetal2  40.49%  25%     70%
-========== ======= ======= =======
+========== ======= ======= ======= ============== ===============
 
-The 800 um windows (25% to 65% for Activ, 25% to 75% for each metal) all
-pass. The lowest Activ window is 25.3% (x 800 to 1,600 um, y 400 to
-1,200 um), over rows of filler cells, where the layout leaves no room for
-Activ fill. The lowest Metal2 window is 28.4% and the lowest Metal3 window
-27.7%, both over the array. These window figures come from a tiled area sum
-of the filled GDS, not from the kit's deck, which reports only failing
-windows.
+A window is held to 25% to 65% of Activ and to 25% to 75% of each metal.
+The lowest Activ window (x 800 to 1,600 um, y 400 to 1,200 um) lies over
+rows of filler cells, where no Activ fill can go. The lowest Metal2 and
+Metal3 windows lie over the array. On a GDS that lacks one of its layers,
+``fill_windows.py`` stops with exit code 1 (tried on a GDS holding only a
+die outline).

@@ -13,8 +13,9 @@ sends both to the instrument computer. It is built in IHP SG13G2 at
 
 **Status: not signed off.** `corr_array` is signed off: its routed block
 (run 11) gives SIGNOFF PASS, drc and lvs on its GDS included. The routed top
-(run 18) passes the netlist, crossing, bench, gate-level, electrical, power
-and IR checks. It misses functional setup by 0.453 ns on the receiver inputs
+(run 18) passes the netlist, crossing, bench, gate-level, electrical, power,
+IR, drc and lvs checks, the last two on its GDS with seal ring and fill. It
+misses functional setup by 0.453 ns on the receiver inputs
 and is open on test-mode timing and on clock skew at the receiver's capture
 registers, all from one cause, the clock path to those registers
 (`runs/top_run18.rst`). Every open item is in `signoff/pending`. The RTL is frozen at
@@ -45,7 +46,7 @@ the rules' capacitance) unless named otherwise. "Sign-off" is a
 | four-state reset | no control output unknown after reset | fails on the routed run 18: `scan_out[3]` unknown (its chain ends on an imaging register loaded from an SRAM); passed on run 12 | `scripts/four_state.sh` | a1dc53c |
 | mutants | sign-off's bars | pass (top and array) | sign-off `mutants` | a1dc53c |
 | coverage | 90% lines and branches | pass (top and array) | sign-off `coverage` | a1dc53c |
-| GDS | seal ring and fill | streamed at both levels; array drc and lvs pass; top: see `signoff/pending` | sign-off `drc`, `lvs`, run 18 | a1dc53c |
+| GDS | seal ring and fill | streamed at both levels, seal ring and fill at the top; drc (main rules and density) and lvs pass at both levels, the array's extra rules too | sign-off `drc`, `lvs`, run 11 and run 18 | 003b790 |
 
 ## Closed and open
 
@@ -62,8 +63,8 @@ timing with clock arrivals and bus latencies, and the routed bus plan
 Open, each in `signoff/pending` with its figure and cause: the receiver
 inputs' timing and port skew (the `rx_clk` tree puts the capture registers
 3.4 to 3.8 ns behind the pad, against 1.0 ns of input hold), reset recovery
-and removal in the test modes, the four-state check on the
-routed netlists, flat utilization 0.01 point over 50%, and the `routing`
+and removal in the test modes, the four-state check on the routed netlists,
+flat utilization 0.01 point over 50%, and the `routing`
 check's count of the bond pads' TopMetal2 as signal wiring, which is a
 fault of the check (`scripts/signal_layers.py` stands in).
 
@@ -76,13 +77,16 @@ SG13G2 kit at `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make` | builds `corr_array` through routing, writes its views, then the top |
+| `make` | builds `corr_array` through routing and its GDS, writes its views, then the top and its GDS |
 | `make gds` | streams both levels, the top with its seal ring and fill |
 | `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench and mutants, the flow through placement, early sign-off of both levels, macros and supplies of the placed levels, floorplan and scan targets |
 | `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers) |
 | `make pictures` | placed and routed layout pictures in `runs/` |
 
-Results go to `build/`, which is best made a link to a cache folder.
+Results go to `build/`, which is best made a link to a cache folder. A
+stage is redone when the content of its inputs changes (`flow/common/fingerprint.sh`).
+The top's drc runs the kit's main rules; its extra rules run at the release,
+as for any die over 10,000 cells (`signoff/frieze_corr.toml`).
 
 ## Layout of the repository
 
@@ -97,4 +101,4 @@ Results go to `build/`, which is best made a link to a cache folder.
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | run table, run records, pictures |
 | `scripts/` | the project's own checks |
-| `tests/` | model tests |
+| `tests/` | model tests, four-state and scan shift testbenches |
