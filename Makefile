@@ -74,7 +74,7 @@ build/frieze_corr/stamps/floorplan.sum: build/frieze_corr/stamps/synth.sum FORCE
 
 build/frieze_corr/stamps/place.sum: build/frieze_corr/stamps/floorplan.sum FORCE
 	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "placement" $< flow/common/placed.tcl flow/common/repair_place.tcl \
-	  flow/common/scan_chains.tcl
+	  flow/common/scan_chains.tcl flow/frieze_corr/pad_registers.tcl
 
 build/frieze_corr/stamps/cts.sum: build/frieze_corr/stamps/place.sum FORCE
 	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "clock" $< flow/common/cts_repair.tcl flow/common/placed.tcl \
@@ -89,7 +89,12 @@ build/frieze_corr/stamps/grt.sum: build/frieze_corr/stamps/cts.sum FORCE
 build/frieze_corr/stamps/route.sum: build/frieze_corr/stamps/grt.sum FORCE
 	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "detailed" $<
 
-build/frieze_corr/stamps/final.sum: build/frieze_corr/stamps/route.sum FORCE
+build/frieze_corr/stamps/eco.sum: build/frieze_corr/stamps/route.sum FORCE
+	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "detailed" $< flow/frieze_corr/eco.tcl flow/common/placed.tcl \
+	  $(addprefix constraints/frieze_corr/,func.sdc shift.sdc capture.sdc test_ports.sdc clocks_func.sdc \
+	  clocks_downlink.sdc environment.sdc crossings.sdc receiver.sdc uplink.sdc downlink.sdc)
+
+build/frieze_corr/stamps/final.sum: build/frieze_corr/stamps/eco.sum FORCE
 	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "finishing" $<
 
 # stages, the same for both levels; ORFS's do- targets skip its own date checks, and synthesis is
@@ -137,6 +142,23 @@ build/%/routed.odb: build/%/stamps/route.sum build/%/grt.odb
 	rm -f build/$*/$(call ORFS_RESULTS,$*)/5_2_route.odb build/$*/$(call ORFS_RESULTS,$*)/5_3_fillcell.odb
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp build/$*/$(call ORFS_RESULTS,$*)/5_route.odb $@
+
+# the top's ECO: one session a mode on the routed chip, the functional mode last
+build/frieze_corr/eco.odb: build/frieze_corr/stamps/eco.sum build/frieze_corr/routed.odb
+	cp build/frieze_corr/routed.odb $(FRIEZE_CORR_RESULTS)/5_route.odb
+	for mode in shift capture func; do \
+	  rm -f $(FRIEZE_CORR_RESULTS)/5_4_eco.odb; \
+	  $(call orfs,frieze_corr) run RUN_SCRIPT=$(CURDIR)/flow/frieze_corr/eco.tcl ECO_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=5_4_eco_$$mode || exit 1; \
+	  mv $(FRIEZE_CORR_RESULTS)/5_4_eco.odb $(FRIEZE_CORR_RESULTS)/5_route.odb || exit 1; \
+	done
+	cp $(FRIEZE_CORR_RESULTS)/5_route.odb $@
+
+build/frieze_corr/final.odb: build/frieze_corr/stamps/final.sum build/frieze_corr/eco.odb
+	cp build/frieze_corr/eco.odb $(FRIEZE_CORR_RESULTS)/5_route.odb
+	rm -f $(FRIEZE_CORR_RESULTS)/6_*
+	$(call orfs,frieze_corr) do-finish
+	cp $(FRIEZE_CORR_RESULTS)/6_final.odb $@
 
 build/%/final.odb: build/%/stamps/final.sum build/%/routed.odb
 	rm -f build/$*/$(call ORFS_RESULTS,$*)/6_*
@@ -193,6 +215,11 @@ runs/%_routed.png: build/%/final.odb flow/common/picture.tcl flow/common/picture
 runs/%_placed.png: build/%/placed.odb flow/common/picture.tcl flow/common/picture_view.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$< PICTURE_PNG=$@ openroad -no_init -exit flow/common/picture.tcl
 
+# pad table and bond diagram from the routed top
+.PHONY: bond
+bond: build/frieze_corr/final.odb scripts/bond_diagram.py
+	openroad -python -exit scripts/bond_diagram.py $< doc/bond_diagram.png doc/pads.rst
+
 # checks of every landing: model, bench and mutants, the flow through placement, early sign-off,
 # macros and supplies of the placed levels, and the floorplan and scan targets
 SIGNOFF_CI = build/signoff_ci
@@ -245,3 +272,6 @@ signoff: gds
 	signoff run signoff/frieze_corr.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k check-routed || status=1; \
 	exit $$status
+
+# hand-off views of both levels
+-include flow/views.mk

@@ -12,9 +12,11 @@ Supplies and package
 The core runs at 1.2 V nominal (1.08 V at the slow corner) and the I/O at
 3.3 V. Six VDD/VSS pairs and four IOVDD/IOVSS pairs are bonded, one core and
 one I/O pair on the west and east edges and the rest on the north and south
-edges (:doc:`plan`, "Pads"). Every supply pad must be connected. The static
-drop budget is 3% per rail, of which 2% is spent in the top level and 1%
-inside the correlator array.
+edges. Every supply pad must be connected. The static drop budget is 3% per
+rail, of which 2% is spent in the top level and 1% inside the correlator
+array. :doc:`pads` lists every pad with its package pin and gives the bond
+diagram. Its pin numbering must be checked against the previous
+correlator's pinout, which the project does not hold.
 
 Clocks
 ------
@@ -59,6 +61,65 @@ clock has stopped.
 Test
 ----
 
-Hold ``scan_en`` and ``test_mode`` low in operation. The four scan chains
-shift at 25 MHz on ``core_clk`` with both high, and capture with
-``test_mode`` high and ``scan_en`` low.
+Hold ``scan_en`` and ``test_mode`` low in operation. In a scan test every
+register is clocked from ``core_clk`` at a 40 ns period (25 MHz), every
+reset comes straight from ``rst_n``, and each pattern is a load of the four
+chains, one capture cycle and an unload, which overlaps the next load. The
+capture cycle has a rising edge, which the rising-edge registers take, and
+a falling edge half a period later, which the falling-edge registers take.
+The tester's timing follows from the table below, in fractions of the
+period after a rising edge of ``core_clk``. The capture-mode figures are
+the project's own. The shift-mode figures are the specification's.
+
+============== ====================== ========================================= ==============================
+signal         shift cycles           capture cycle                             between patterns
+============== ====================== ========================================= ==============================
+``test_mode``  1                      1                                         1 for the whole test
+``scan_en``    1                      0                                         changes only while
+                                                                                ``core_clk`` is low
+``rst_n``      1                      1                                         pulsed low only with
+                                                                                ``core_clk`` stopped, high
+                                                                                again one period before the
+                                                                                next edge
+``scan_in``    changes 0% to 40%      don't care                                don't care
+               after each edge
+other inputs   don't care             changed 70% to 75% after the last shift   held
+                                      edge, then held for the period
+``scan_out``   strobed 40% before the not strobed                               not strobed
+               next edge
+other outputs  not strobed            strobed 40% before the capture edge,      not strobed
+                                      ``dl_data`` and ``dl_valid`` excepted
+============== ====================== ========================================= ==============================
+
+Sign-off times the shift and capture modes with exactly these windows:
+``rst_n`` and the two test controls are constants in each mode, and the
+downlink outputs, which carry no scan data and launch on the falling edge
+of ``core_clk``, are not strobed in either mode.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels into
+``build/views/corr_array`` and ``build/views/frieze_corr`` from the final
+databases. They are built, never committed.
+
+================================== ==============================================================
+view                               contents
+================================== ==============================================================
+``LEVEL.gds``                      the flow's GDS; the top's has the seal ring and fill
+``LEVEL.lef``                      abstract from the final database; the top's pins are its bond
+                                   pads on TopMetal2
+``LEVEL_{slow,typ,fast}.lib``      ``write_timing_model``, one corner a session, from a
+                                   clock-only SDC; the top's view models the functional mode only
+``LEVEL.v``                        the routed netlist without filler, pad spacers and bond pads,
+                                   antenna diodes included so that it matches the SPEF
+``LEVEL_typ.spef``                 the flow's extraction with the kit's rules
+``LEVEL_{func,shift,capture}.sdc`` each mode's SDC, read on the final database and written as one
+                                   file with no ``source`` line
+================================== ==============================================================
+
+The kit's extraction rules hold one model, so only the typical SPEF is
+written, and every corner's Liberty view is timed with it. The top's
+Liberty view has no arcs for ``dl_clk``, ``dl_data`` and ``dl_valid``,
+whose registers run on the clock generated at the divider. Time the
+downlink from the netlist, the SPEF and the func SDC instead.

@@ -83,10 +83,53 @@ Sample path
 -----------
 
 I is launched after the rising edge of ``rx_clk`` and Q after the falling
-edge. I is captured on the falling edge. Q is captured on the following
-rising edge, straight into the FIFO entry together with the held I bits,
-so the pair is formed and written in one edge. The flags of that word are
-computed one ``rx_clk`` cycle ahead from the sample counters.
+edge. Each pad has exactly two registers, placed beside it: I is captured
+on the falling edge (``in_phase``) and Q on the following rising edge
+(``quadrature``). Both move onto the main ``rx_clk`` tree half a period
+later, I on the next rising edge (``in_phase_aligned``) and Q on the next
+falling edge (``quadrature_aligned``), and the pair is written into the FIFO
+at the rising edge after that, one ``rx_clk`` cycle after Q was captured.
+No FIFO entry or other register takes a pad's data directly. The flags of
+the word are computed from the sample counters and delayed by the same
+cycle, so each word carries the flags of its own samples. The three
+``fe_ctrl`` pads are driven by a copy of the front-end state that is
+clocked with the capture registers.
+
+Receiver capture clocking
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 35 ``rx_clk`` port registers (I and Q of 16 pads, three ``fe_ctrl``)
+have a short tree of their own. The test mux sits beside the ``rx_clk``
+pad. Its output drives the root buffer of the main tree, a root buffer for
+the rising-edge port registers and, for the falling edge, an inverter at
+the root. Each root drives one leaf buffer for every group of up to eight
+registers along the pad column. The tree builder does not see this tree,
+so it is neither cloned nor padded to the depth of the main tree.
+
+Every sample input is timed against both edges with 5.5 ns maximum and
+1.0 ns minimum input delay. With the capture clock path c (pad, mux, root
+and leaf) and the data path d (pad and a few microns of wire), a capture
+register needs
+
+* hold: 1.0 + d - c - 0.05 (uncertainty) - t_hold > 0, so c - d must stay
+  under about 0.9 ns, less the 5% derate on each side;
+* setup: 13.02 - 5.5 - d + c - 0.25 - t_setup > 0, which leaves about 7 ns.
+
+The two pads are the same cell, but the falling edge of ``rx_clk`` leaves
+its pad on the fall arc, 0.68 to 0.86 ns at the slow corner against 0.13 ns
+for a rising data bit. For the Q registers, on the rising edge, c - d is the
+mux, the root and the leaf, about 0.6 ns at the slow corner, and no delay
+cell is needed. For the I registers c - d is about 1.56 ns at the slow
+corner, so each I bit takes one delay cell of about 0.5 ns, 16 in all.
+Run 18, whose Q bits went into the
+FIFO entries behind a deep tree (2.6 to 3.9 ns), had 363 buffers and delay
+cells between the 16 pads and their 144 registers
+(``scripts/pad_path_cells.tcl``). The main tree arrives up to about 2.5 ns
+after the capture tree, and each transfer between the two trees takes half a
+period (13.02 ns), so that difference costs neither setup nor hold. The
+port registers are therefore well ahead of the mean arrival of the whole
+``rx_clk`` tree, and the sign-off configuration lists them as registers
+clocked apart for pin timing.
 
 FIFO word (39 bits):
 
@@ -121,13 +164,14 @@ elements):
 =================================================== ===============
 stage                                               sample cycles
 =================================================== ===============
-I launched to pair written into the FIFO            1.0
+I launched to Q captured                            1.0
+pair moved to the main tree and written into FIFO   1.0
 Gray pointer synchronizer (2) and read register (1) 0.67 to 1.0
 four stations                                       1.33
-total                                               3.0 to 3.33
+total                                               4.0 to 4.33
 =================================================== ===============
 
-A first synchronizer stage that resolves late adds one core cycle, 3.67 at
+A first synchronizer stage that resolves late adds one core cycle, 4.67 at
 most. The read register loads only when a word is read, and the stations
 load every cycle. A row registers only the sample bits that its own
 correlators use. A control station at the same depth as the rows carries

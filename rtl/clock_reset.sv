@@ -6,6 +6,8 @@ module clock_reset (
   input  logic test_mode,
   input  logic restart,
   output logic rx_clock,
+  output logic rx_capture_clock,
+  output logic rx_capture_clock_n,
   output logic ul_clock,
   output logic dl_clock,
   output logic dl_clk_out,
@@ -16,6 +18,7 @@ module clock_reset (
   output logic restart_busy
 );
 
+  logic       rx_clock_root;
   logic       core_reset_synced;
   logic       rx_reset_synced;
   logic       ul_reset_synced;
@@ -28,7 +31,23 @@ module clock_reset (
     .clock0    (rx_clk_pad),
     .clock1    (core_clk),
     .select    (test_mode),
+    .clock_out (rx_clock_root)
+  );
+
+  // the capture registers at the pads get their own short tree, apart from the main rx_clk tree
+  clock_buffer u_rx_tree_buffer (
+    .clock     (rx_clock_root),
     .clock_out (rx_clock)
+  );
+
+  clock_buffer u_rx_capture_buffer (
+    .clock     (rx_clock_root),
+    .clock_out (rx_capture_clock)
+  );
+
+  clock_inverter u_rx_capture_inverter (
+    .clock     (rx_clock_root),
+    .clock_out (rx_capture_clock_n)
   );
 
   clock_mux u_ul_clock_mux (

@@ -19,6 +19,8 @@ module frieze_core #(
 );
 
   logic                   rx_clock;
+  logic                   rx_capture_clock;
+  logic                   rx_capture_clock_n;
   logic                   ul_clock;
   logic                   dl_clock;
   logic                   core_rst_n;
@@ -92,44 +94,48 @@ module frieze_core #(
 
   // clocks and resets
   clock_reset u_clock_reset (
-    .core_clk          (core_clk),
-    .rx_clk_pad        (rx_clk),
-    .ul_clk_pad        (ul_clk),
-    .rst_n_pad         (rst_n),
-    .test_mode         (test_mode),
-    .restart           (restart),
-    .rx_clock          (rx_clock),
-    .ul_clock          (ul_clock),
-    .dl_clock          (dl_clock),
-    .dl_clk_out        (dl_clk),
-    .core_rst_n        (core_rst_n),
-    .rx_rst_n          (rx_rst_n),
-    .ul_rst_n          (ul_rst_n),
-    .sample_path_clear (sample_path_clear),
-    .restart_busy      (restart_busy)
+    .core_clk           (core_clk),
+    .rx_clk_pad         (rx_clk),
+    .ul_clk_pad         (ul_clk),
+    .rst_n_pad          (rst_n),
+    .test_mode          (test_mode),
+    .restart            (restart),
+    .rx_clock           (rx_clock),
+    .rx_capture_clock   (rx_capture_clock),
+    .rx_capture_clock_n (rx_capture_clock_n),
+    .ul_clock           (ul_clock),
+    .dl_clock           (dl_clock),
+    .dl_clk_out         (dl_clk),
+    .core_rst_n         (core_rst_n),
+    .rx_rst_n           (rx_rst_n),
+    .ul_rst_n           (ul_rst_n),
+    .sample_path_clear  (sample_path_clear),
+    .restart_busy       (restart_busy)
   );
 
   // sample path
   input_unit #(
     .COUNT_WIDTH (COUNT_WIDTH)
   ) u_input (
-    .rx_clock       (rx_clock),
-    .rx_rst_n       (rx_rst_n),
-    .rx_sample      (rx_sample),
-    .fe_ctrl        (fe_ctrl),
-    .cfg_run        (cfg_run),
-    .cfg_int_length (cfg_int_length),
-    .cfg_cal_period (cfg_cal_period),
-    .cfg_obs_state  (cfg_obs_state),
-    .cfg_cal_state  (cfg_cal_state),
-    .cfg_guard      (cfg_guard),
-    .load_request   (load_request),
-    .load_ack       (load_ack),
-    .core_clk       (core_clk),
-    .rst_n          (core_rst_n),
-    .clear          (sample_path_clear),
-    .sample_valid   (sample_valid),
-    .sample_word    (sample_word)
+    .rx_clock        (rx_clock),
+    .capture_clock   (rx_capture_clock),
+    .capture_clock_n (rx_capture_clock_n),
+    .rx_rst_n        (rx_rst_n),
+    .rx_sample       (rx_sample),
+    .fe_ctrl         (fe_ctrl),
+    .cfg_run         (cfg_run),
+    .cfg_int_length  (cfg_int_length),
+    .cfg_cal_period  (cfg_cal_period),
+    .cfg_obs_state   (cfg_obs_state),
+    .cfg_cal_state   (cfg_cal_state),
+    .cfg_guard       (cfg_guard),
+    .load_request    (load_request),
+    .load_ack        (load_ack),
+    .core_clk        (core_clk),
+    .rst_n           (core_rst_n),
+    .clear           (sample_path_clear),
+    .sample_valid    (sample_valid),
+    .sample_word     (sample_word)
   );
 
   // the hardened array is built at its own default width, which COUNT_WIDTH must equal

@@ -2,6 +2,7 @@ module run_control #(
   parameter int COUNT_WIDTH = 7
 ) (
   input  logic        rx_clock,
+  input  logic        port_clock,
   input  logic        rx_rst_n,
   input  logic        cfg_run,
   input  logic [23:0] cfg_int_length,
@@ -31,6 +32,7 @@ module run_control #(
   logic [1:0]             next_obs_state;
   logic [1:0]             next_cal_state;
   logic [15:0]            next_guard;
+  logic [2:0]             fe_state;
   logic                   running;
   logic                   boundary;
   logic                   load_now;
@@ -62,7 +64,7 @@ module run_control #(
     .data_out (request_synced)
   );
 
-  assign running = fe_ctrl[2];
+  assign running = fe_state[2];
   assign boundary = pair_valid && pair_dump_end && pair_last;
   assign load_now = request_synced && !load_ack && (!running || boundary);
 
@@ -113,21 +115,33 @@ module run_control #(
   // run events
   assign new_integration = next_run && (!running || boundary);
   assign stop_run = boundary && !next_run;
-  assign state_change = new_integration && (!running || state_next != fe_ctrl[1:0]);
+  assign state_change = new_integration && (!running || state_next != fe_state[1:0]);
   assign guard_end = running && !pair_valid && guard_count == 16'd0;
   assign integration_start = guard_end || (new_integration && !state_change);
 
   always_ff @(posedge rx_clock or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      fe_ctrl <= '0;
+      fe_state <= '0;
       phase <= '0;
       pair_cal <= 1'b0;
+    end else if (stop_run) begin
+      fe_state <= '0;
+    end else if (new_integration) begin
+      fe_state <= {1'b1, state_next};
+      phase <= phase_next;
+      pair_cal <= calibration_next;
+    end
+  end
+
+  // The pads are driven by a copy of the state on the capture tree, so that every rx_clk port
+  // register shares one short clock path.
+  always_ff @(posedge port_clock or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      fe_ctrl <= '0;
     end else if (stop_run) begin
       fe_ctrl <= '0;
     end else if (new_integration) begin
       fe_ctrl <= {1'b1, state_next};
-      phase <= phase_next;
-      pair_cal <= calibration_next;
     end
   end
 
@@ -178,6 +192,6 @@ module run_control #(
     end
   end
 
-  assign pair_flags = {fe_ctrl, pair_cal, pair_last, pair_first, pair_dump_end};
+  assign pair_flags = {fe_state, pair_cal, pair_last, pair_first, pair_dump_end};
 
 endmodule

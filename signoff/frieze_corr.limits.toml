@@ -113,3 +113,8 @@ max = 300
 [[goal]]
 figure = "bench_max_image_cycles"
 max = 8192
+
+# outline fixed at RTL freeze: die 3,380 um by 2,800 um, core 2,660 um by 2,075 um at 50% flat utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9464000

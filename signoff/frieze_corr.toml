@@ -76,11 +76,20 @@ modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+# the test protocol changes the functional inputs 70% to 75% of the period after a rising edge of
+# core_clk, so that they hold across both capture edges; outputs are strobed as in shift
 [[timing.port]]
 name = ["*"]
 modes = ["capture"]
-input_pct = [0.0, 40.0]
+input_pct = [70.0, 75.0]
 output_pct = [0.0, 40.0]
+
+# the receiver's port registers sit on a short tree of their own beside the pads, well ahead of the
+# main rx_clk tree, so that the pad paths meet the 1.0 ns input hold without delay cells
+[[timing.offset]]
+name = ["u_core/u_input/u_ddr_capture/in_phase[*", "u_core/u_input/u_ddr_capture/quadrature[*",
+  "u_core/u_input/u_run_control/fe_ctrl[*"]
+reason = "the rx_clk port registers are clocked apart, on a short capture tree from the rx_clk pad, for pin timing at the receiver pads"
 
 # output pads: the board's 10 pF lies above the pads' own capacitance limit (2.1 pF on the 16 mA pad),
 # inside their delay tables, which reach 15 pF

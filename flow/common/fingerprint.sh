@@ -1,6 +1,6 @@
 #!/bin/sh
 # fingerprint.sh STAMP CONFIG "SECTIONS" FILE...
-# Writes the hash of the named sections of CONFIG and of the files to STAMP, and touches
+# Writes the hash of the named sections of CONFIG (each opens with a comment after a blank line) and of the files to STAMP, and touches
 # STAMP only when that hash changes, so that make redoes a stage on content, not dates.
 stamp=$1
 config=$2
@@ -8,7 +8,7 @@ sections=" $3 "
 shift 3
 mkdir -p "$(dirname "$stamp")"
 {
-  awk -v want="$sections" '/^# /{ s = $2; gsub(/[^a-z]/, "", s) } s == "" || index(want, " " s " ")' "$config"
+  awk -v want="$sections" 'BEGIN { blank = 1 } /^# / && blank { s = $2; gsub(/[^a-z]/, "", s) } { blank = $0 == "" } s == "" || index(want, " " s " ")' "$config"
   for file in "$@"; do
     printf '%s\n' "$file"
     cat "$file"

@@ -22,7 +22,8 @@ proc net_driver { net } {
 }
 
 # the clock a register shifts on: the first cell behind its clock pin that is not an inverter, buffer
-# or clock gate, and whether an odd number of inverters lies between
+# or clock gate, and whether an odd number of inverters lies between; a kept buffer of the RTL starts
+# a tree of its own
 proc clock_source { net } {
   set inverted 0
   while { 1 } {
@@ -35,7 +36,7 @@ proc clock_source { net } {
     if { [regexp {^sg13g2_inv_} $master] } {
       set inverted [expr { !$inverted }]
       set net [[$inst findITerm A] getNet]
-    } elseif { [regexp {^sg13g2_buf_} $master] } {
+    } elseif { [regexp {^sg13g2_buf_} $master] && ![$inst isDoNotTouch] } {
       set net [[$inst findITerm A] getNet]
     } elseif { [regexp {^sg13g2_s?lgcp_} $master] } {
       set net [[$inst findITerm CLK] getNet]
@@ -113,7 +114,9 @@ proc output_net { inst pin } {
 }
 
 # A register on another clock tree than the one before it takes its shift data from a latch that is
-# open while the launching clock is low, so that the skew between the trees cannot break hold.
+# open while the launching clock is low, so that the skew between the trees cannot break hold. Only
+# a falling-edge register followed by a rising-edge one needs none, since it shifts half a period
+# ahead.
 proc add_lockup { name previous_net previous_clock_net x y } {
   global block lockup_master tie_master
   set latch [odb::dbInst_create $block $lockup_master $name]
@@ -142,7 +145,7 @@ proc stitch { chain_name in_net registers } {
   foreach register $registers {
     lassign $register inst x y source inverted
     set changed [expr { $source != $previous_source || $inverted != $previous_inverted }]
-    if { $previous_clock_net != "NULL" && $changed && !$previous_inverted } {
+    if { $previous_clock_net != "NULL" && $changed && (!$previous_inverted || $inverted) } {
       incr lockup_count
       set previous_net [add_lockup ${chain_name}_lockup_$lockup_count $previous_net $previous_clock_net $x $y]
     }
@@ -168,8 +171,8 @@ proc end_not_on_synchronizer { registers } {
 }
 
 # The top's chains end on a rising core_clk register that is no synchronizer stage, has a reset and
-# does not take an SRAM's output, so that the scan_out port, timed to core_clk, starts no crossing
-# in the functional mode and is known after reset.
+# takes no SRAM output or unreset register within two stages, so that the scan_out port, timed to
+# core_clk, starts no crossing in the functional mode and is known after reset.
 proc known_after_reset { inst } {
   set reset [$inst findITerm RESET_B]
   if { $reset == "NULL" || [$reset getNet] == "NULL" } {
@@ -179,8 +182,59 @@ proc known_after_reset { inst } {
   if { $reset_driver == "NULL" || [string match sg13g2_tie* [[[$reset_driver getInst] getMaster] getName]] } {
     return 0
   }
-  set data_driver [net_driver [[$inst findITerm D] getNet]]
-  return [expr { $data_driver == "NULL" || ![[[$data_driver getInst] getMaster] isBlock] }]
+  return [expr { ![cone_unknown_after_reset [[$inst findITerm D] getNet] 2] }]
+}
+
+# whether the logic ahead of a net, through up to the given number of register stages, holds an SRAM
+# or a register without a reset, either of which is unknown after reset; a cone too large to trace
+# counts as unknown
+proc cone_unknown_after_reset { net stages } {
+  set queue [list [list $net $stages]]
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue item]
+    lassign $item net left
+    if { $net == "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if { [dict size $seen] > 4000 } {
+      return 1
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      return 1
+    }
+    if { [$master isSequential] } {
+      set reset [$inst findITerm RESET_B]
+      if { $reset == "NULL" || [$reset getNet] == "NULL" } {
+        return 1
+      }
+      set reset_driver [net_driver [$reset getNet]]
+      if { $reset_driver == "NULL" || [string match sg13g2_tie* [[[$reset_driver getInst] getMaster] getName]] } {
+        return 1
+      }
+      set data [$inst findITerm D]
+      if { $data == "NULL" } {
+        return 1
+      }
+      if { $left > 0 } {
+        lappend queue [list [$data getNet] [expr { $left - 1 }]]
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend queue [list [$iterm getNet] $left]
+      }
+    }
+  }
+  return 0
 }
 
 proc end_on_core_clock { registers core_source } {

@@ -45,9 +45,74 @@ $forward_input connect $delayed_net
 $forward_buffer setDoNotTouch 1
 $forward_delay setDoNotTouch 1
 
+# Capture tree: the root buffer and inverter of the rx_clk port registers beside the mux, each with
+# one leaf buffer for every group of up to eight registers along the pad column. The roots are
+# parked off the mux output while the tree builder runs, so that it neither clones the inverter
+# nor pads this tree to the depth of the main one; clock_tree_join.tcl connects them again.
+set rx_mux [$block findInst u_core/u_clock_reset/u_rx_clock_mux/u_cell]
+set mux_box [$rx_mux getBBox]
+set parked [odb::dbNet_create $block u_core/u_clock_reset/rx_capture_parked]
+set x [expr { [$mux_box xMax] + [ord::microns_to_dbu 2] }]
+foreach {name master leaf_name} {
+  u_core/u_clock_reset/u_rx_tree_buffer/u_cell {} {}
+  u_core/u_clock_reset/u_rx_capture_buffer/u_cell sg13g2_buf_16 rx_capture_leaf
+  u_core/u_clock_reset/u_rx_capture_inverter/u_cell sg13g2_inv_16 rx_capture_n_leaf
+} {
+  set root [$block findInst $name]
+  $root setDoNotTouch 0
+  if { $master != "" } {
+    $root swapMaster [[ord::get_db] findMaster $master]
+  }
+  $root setLocation $x [$mux_box yMin]
+  $root setPlacementStatus PLACED
+  set x [expr { $x + [[$root getMaster] getWidth] + [ord::microns_to_dbu 2] }]
+  if { $leaf_name == "" } {
+    $root setDoNotTouch 1
+    continue
+  }
+
+  set root_output [$root findITerm [expr { [string match *_inv_* $master] ? "Y" : "X" }]]
+  set loads {}
+  foreach iterm [[$root_output getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list $iterm [lindex [[$iterm getInst] getLocation] 1]]
+    }
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr { ([llength $loads] + 7) / 8 }]
+  set start 0
+  for { set group 0 } { $group < $groups } { incr group } {
+    set size [expr { ([llength $loads] - $start) / ($groups - $group) }]
+    set members [lrange $loads $start [expr { $start + $size - 1 }]]
+    incr start $size
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] u_core/u_clock_reset/${leaf_name}_$group]
+    set leaf_net [odb::dbNet_create $block u_core/u_clock_reset/${leaf_name}_${group}_clock]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [$root_output getNet]
+    [$leaf findITerm X] connect $leaf_net
+    set y 0
+    foreach member $members {
+      [lindex $member 0] disconnect
+      [lindex $member 0] connect $leaf_net
+      incr y [lindex $member 1]
+    }
+    $leaf setLocation [expr { [[$block getCoreArea] xMin] + [ord::microns_to_dbu 20] }] [expr { $y / [llength $members] }]
+    $leaf setPlacementStatus PLACED
+    utl::info FLW 935 "[$leaf getName]: [llength $members] capture registers"
+  }
+
+  set root_input [$root findITerm A]
+  $root_input disconnect
+  $root_input connect $parked
+  $root setDoNotTouch 1
+}
+
 detailed_placement
 
 # the tree builder moves the cells that drive a clock net, so the muxes are held where they are
 foreach mux $muxes {
   $mux setPlacementStatus FIRM
+}
+foreach name {tree_buffer capture_buffer capture_inverter} {
+  [$block findInst u_core/u_clock_reset/u_rx_${name}/u_cell] setPlacementStatus FIRM
 }

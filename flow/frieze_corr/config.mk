@@ -58,14 +58,15 @@ export PLACE_DENSITY = 0.6
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-# sign-off extracts the slow corner at 1.12 times the rules' capacitance and holds the SRAM pins to
-# their own slew and capacitance limits, so repair aims inside both
+# sign-off extracts the slow corner at 1.12 times the rules' capacitance, so repair aims inside the
+# limits; the few SRAM pins that routing still takes past their own 0.595 ns are repaired in the ECO
 export SETUP_SLACK_MARGIN = 0.15
 export CAP_MARGIN = 30
-export SLEW_MARGIN = 40
+export SLEW_MARGIN = 20
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/placed.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_chains.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/pad_registers.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
@@ -74,7 +75,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -distance_between_buffers 100 -balance_levels
 export HOLD_SLACK_MARGIN = 0.12
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_tree_join.tcl
 export TREE_SDC_FILE = $(CURDIR)/constraints/frieze_corr/flow.sdc
 
 # global route
