@@ -90,7 +90,8 @@ build/frieze_corr/stamps/route.sum: build/frieze_corr/stamps/grt.sum FORCE
 	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "detailed" $<
 
 build/frieze_corr/stamps/eco.sum: build/frieze_corr/stamps/route.sum FORCE
-	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "detailed" $< flow/frieze_corr/eco.tcl flow/common/placed.tcl \
+	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "detailed" $< flow/frieze_corr/eco.tcl flow/frieze_corr/eco_parasitics.tcl \
+	  flow/common/placed.tcl \
 	  $(addprefix constraints/frieze_corr/,func.sdc shift.sdc capture.sdc test_ports.sdc clocks_func.sdc \
 	  clocks_downlink.sdc environment.sdc crossings.sdc receiver.sdc uplink.sdc downlink.sdc)
 
@@ -148,6 +149,8 @@ build/frieze_corr/eco.odb: build/frieze_corr/stamps/eco.sum build/frieze_corr/ro
 	cp build/frieze_corr/routed.odb $(FRIEZE_CORR_RESULTS)/5_route.odb
 	for mode in shift capture func; do \
 	  rm -f $(FRIEZE_CORR_RESULTS)/5_4_eco.odb; \
+	  $(call orfs,frieze_corr) run RUN_SCRIPT=$(CURDIR)/flow/frieze_corr/eco_parasitics.tcl ECO_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=5_4_eco_parasitics_$$mode || exit 1; \
 	  $(call orfs,frieze_corr) run RUN_SCRIPT=$(CURDIR)/flow/frieze_corr/eco.tcl ECO_MODE=$$mode \
 	    RUN_LOG_NAME_STEM=5_4_eco_$$mode || exit 1; \
 	  mv $(FRIEZE_CORR_RESULTS)/5_4_eco.odb $(FRIEZE_CORR_RESULTS)/5_route.odb || exit 1; \

@@ -73,3 +73,60 @@ S5   The first samples of a tagged integration were taken in  medium   After eac
      the previous front-end state, because the front end               are discarded, and the new integration starts after
      takes a new control one sample period later.                      them.
 ==== ======================================================== ======== ==================================================== ================================
+
+Review of the routed chip
+-------------------------
+
+Read from the reports, RTL and layout picture of run 18. No flow was run
+for it. L1 changed the plan's input capture, so the change got the review
+below.
+
+==== ======================================================== ======== ==================================================== ================================
+id   failing case                                             severity fix                                                  covered by
+==== ======================================================== ======== ==================================================== ================================
+L1   The Q bit of every ``rx_sample`` pad went straight into  high     I and Q each in one register beside its pad, on a    sign-off of the routed chip in
+     all eight sample FIFO entries, so each pad fanned out             short capture tree with the inversion at its root.   every mode;
+     across the input strip. ``rx_clk`` reached 472 sinks 2.6          The pair moves to the main tree half a period later  ``scripts/pad_path_cells.tcl``;
+     to 3.9 ns after the pad, the 1.0 ns input hold needed             and is written into the FIFO one ``rx_clk`` cycle    ``test=snapshot`` on the RTL and
+     363 buffers and delay cells on the pad paths, and                 later.                                               the routed netlist
+     functional setup missed by 0.453 ns.
+L2   ``SLEW_MARGIN`` of 40% on every net added 5,656 buffers  medium   20% margin in the flow, and the few SRAM pins over   ``scripts/check_floorplan.py``
+     for the SRAM pins' 0.595 ns limit, and flat utilization           their limit after routing repaired in the ECO stage. on the routed chip; sign-off
+     read 50.01%.                                                                                                           ``electrical``
+L3   Sign-off counts 29,474 and 19,708 synthesized cells      medium   The planned size is corrected in :doc:`plan` with    sign-off ``size`` at both levels
+     against 31,000 planned, and the plan did not say why.             the reason. Nothing is padded or cut.
+L4   Chain 3 ended on an imaging register that loads SRAM     medium   A chain ends on a register whose fan-in holds no     ``scripts/four_state.sh`` on the
+     data every cycle, so ``scan_out[3]`` was unknown after            SRAM output and no unreset register within two       routed netlists
+     reset.                                                            stages. The four-state test is unchanged.
+==== ======================================================== ======== ==================================================== ================================
+
+Review of the receiver change
+-----------------------------
+
+One reviewer who had no part in the change read it against the
+requirements and worked it through on the tree database of run 19
+(placement parasitics) and on the RTL bench. Pairing, latency (4.00 to
+4.33 rx cycles, 4.22 measured), flags, the ``fe_ctrl`` copy, resets, the
+transfers between the two trees and the clock electricals showed no
+fault.
+
+==== ======================================================== ======== ==================================================== ================================
+id   failing case                                             severity fix                                                  covered by
+==== ======================================================== ======== ==================================================== ================================
+V1   Sign-off's port skew compares each port register with    high     The 35 capture registers are listed in the sign-off  sign-off ``clocks`` on the
+     the mean arrival of every sink of its clock. The capture          configuration as registers clocked apart for pin     routed chip
+     registers arrive 1.1 to 1.8 ns after the ``rx_clk`` pad           timing.
+     against a mean of 2.7 ns at the slow corner, 1.6 ns off
+     against 0.781 ns.
+V2   The falling edge of ``rx_clk`` leaves its pad on the     medium   One delay cell on each I bit, 16 in all. The plan's  ``scripts/pad_path_cells.tcl``;
+     fall arc (0.68 to 0.86 ns at the slow corner) while a             hold derivation is corrected.                        sign-off ``slack``
+     rising data bit takes 0.13 ns, so the I registers miss
+     hold by up to 0.36 ns at the slow corner without a delay
+     cell.
+V3   In the capture cycle the falling-edge I registers take   medium   The tester changes the functional inputs 70% to 75%  sign-off ``slack`` and ``sdc``,
+     their functional input half a period after the capture            of the period after a rising edge, so they hold      mode ``capture``
+     edge, after the tester has already changed the inputs in          across both capture edges, and capture mode is timed
+     the first protocol draft.                                         with that window.
+V4   The chain lengths, the sample latency and the bus plan   low      Updated from the routed run.                         this document set
+     in the documents described the old capture.
+==== ======================================================== ======== ==================================================== ================================

@@ -68,7 +68,7 @@ chains, one capture cycle and an unload, which overlaps the next load. The
 capture cycle has a rising edge, which the rising-edge registers take, and
 a falling edge half a period later, which the falling-edge registers take.
 The tester's timing follows from the table below, in fractions of the
-period after a rising edge of ``core_clk``. The capture-mode figures are
+period after an edge of ``core_clk``. The capture-mode figures are
 the project's own. The shift-mode figures are the specification's.
 
 ============== ====================== ========================================= ==============================
@@ -83,8 +83,9 @@ signal         shift cycles           capture cycle                             
                                                                                 next edge
 ``scan_in``    changes 0% to 40%      don't care                                don't care
                after each edge
-other inputs   don't care             changed 70% to 75% after the last shift   held
-                                      edge, then held for the period
+other inputs   don't care             changed 20% to 25% after the falling edge held
+                                      that follows the last shift edge, then
+                                      held for the period
 ``scan_out``   strobed 40% before the not strobed                               not strobed
                next edge
 other outputs  not strobed            strobed 40% before the capture edge,      not strobed

@@ -15,6 +15,7 @@ UTILIZATION_PCT = 50.0
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap|antenna)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 
 PADS = {
     "west": "fe_ctrl[0:2] IOVSS VSS rx_sample[0:7] rx_clk rx_sample[8:15] VDD IOVDD",
@@ -158,6 +159,48 @@ for edge, names in PADS.items():
         else:
             matched &= inst.getName().replace("\\", "") in (f"u_pad_{name}", "u_pad_" + name.replace("[", "_").replace("]", ""))
     report(f"pads/{edge}", matched, f"{len(seen)} pads, planned {len(wanted)}")
+
+# receiver port registers beside their pads: every register behind a pad's output, or driving its
+# input, through buffers and delay cells alone, lies in the input strip's first rows level with its pad
+RECEIVER_REACH_UM = (60.0, 20.0)
+far = []
+counted = 0
+for inst in block.getInsts():
+    name = inst.getName().replace("\\", "")
+    if not re.fullmatch(r"u_pad_(rx_sample_\d+|fe_ctrl_\d+)", name):
+        continue
+    pad_box = inst.getBBox()
+    pad_y = (pad_box.yMin() + pad_box.yMax()) / 2 / unit
+    registers = set()
+    if inst.findITerm("p2c"):
+        nets = [inst.findITerm("p2c").getNet()]
+        while nets:
+            for iterm in nets.pop().getITerms():
+                cell = iterm.getInst()
+                if not iterm.isInputSignal():
+                    continue
+                if cell.findITerm("SCD") is not None:
+                    registers.add(cell.getName())
+                elif BUFFER.match(cell.getMaster().getName()):
+                    nets += [term.getNet() for term in cell.getITerms() if term.isOutputSignal() and term.getNet()]
+    else:
+        net = inst.findITerm("c2p").getNet()
+        while net:
+            drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+            net = None
+            if drivers and drivers[0].findITerm("SCD") is not None:
+                registers.add(drivers[0].getName())
+            elif drivers and BUFFER.match(drivers[0].getMaster().getName()):
+                net = [term.getNet() for term in drivers[0].getITerms() if term.isInputSignal()][0]
+    for register in map(block.findInst, sorted(registers)):
+        counted += 1
+        box = register.getBBox()
+        x = (box.xMin() - core.xMin()) / unit
+        y = (box.yMin() + box.yMax()) / 2 / unit
+        if x > RECEIVER_REACH_UM[0] or abs(y - pad_y) > RECEIVER_REACH_UM[1]:
+            far.append(register.getName())
+report("pads/receiver registers", counted == 35 and not far,
+       f"{counted} registers on the rx_sample and fe_ctrl pads (35 planned), {len(far)} away from their pad {far[:3]}")
 
 # array pins on their sides
 if arrays:

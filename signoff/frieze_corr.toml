@@ -76,12 +76,12 @@ modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
-# the test protocol changes the functional inputs 70% to 75% of the period after a rising edge of
-# core_clk, so that they hold across both capture edges; outputs are strobed as in shift
+# the test protocol changes the inputs 20% to 25% of the period after the falling edge of core_clk,
+# so that they hold across both capture edges; outputs are strobed as in shift
 [[timing.port]]
 name = ["*"]
 modes = ["capture"]
-input_pct = [70.0, 75.0]
+input_pct = [20.0, 25.0]
 output_pct = [0.0, 40.0]
 
 # the receiver's port registers sit on a short tree of their own beside the pads, well ahead of the

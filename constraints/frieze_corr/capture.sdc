@@ -8,10 +8,15 @@ set_case_analysis 1 [get_ports test_mode]
 # the test protocol holds rst_n high through the capture cycle as well
 set_case_analysis 1 [get_ports rst_n]
 
-# The tester changes the functional inputs 70% to 75% of the period after each rising edge, so
-# they are stable across both the rising capture edge and the falling one half a period later.
-set test_input_first 0.70
-set test_input_last 0.75
-
 source constraints/frieze_corr/environment.sdc
 source constraints/frieze_corr/test_ports.sdc
+
+# The tester changes the inputs 20% to 25% of the period after the falling edge of core_clk, so
+# they are stable across the rising capture edge and the falling one half a period after it.
+set test_inputs [get_ports {rx_sample[*] ul_data[*] ul_valid scan_in[*]}]
+set_input_delay -clock core_clk -clock_fall -max [expr { 0.25 * $test_period }] $test_inputs
+set_input_delay -clock core_clk -clock_fall -min [expr { 0.2 * $test_period }] $test_inputs
+
+# In the capture cycle every register takes its functional input, so scan_in reaches no selected
+# register input and its paths into scan inputs are false in this mode.
+set_false_path -from [get_ports {scan_in[*]}]

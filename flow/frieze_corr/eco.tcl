@@ -18,10 +18,7 @@ if { $mode == "func" } {
   set_false_path -hold -from [get_clocks dl_clk]
 }
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_$mode.spef
+# parasitics of the routed wires, from eco_parasitics.tcl
 read_spef $::env(RESULTS_DIR)/5_4_eco_$mode.spef
 set_propagated_clock [all_clocks]
 
@@ -46,7 +43,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 remove_fillers
-global_route -start_incremental
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental -allow_congestion
 
 if { $mode == "func" } {
   repair_design -slew_margin 20 -cap_margin 30
@@ -95,7 +93,7 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 941 "eco $mode: $changed cells new, resized or moved, [dict size $touched] nets to route"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
