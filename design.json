@@ -79,7 +79,10 @@
    "+test=uplink",
    "+test=config",
    "+test=schedule",
-   "+test=workload +seed=2"
+   "+test=workload +seed=2",
+   "+test=resetcycles +seed=3",
+   "+test=domains +seed=4",
+   "+test=randomreset +seed=5 +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/interface.rst",

@@ -54,24 +54,71 @@ interface        timing at the pads
 Resets
 ------
 
-``rst_n`` resets the whole chip. It must be held low for at least 200 ns.
-It is asserted at once in every domain and released in each by a two-flop
-synchronizer, so a domain leaves reset at the second or third rising edge
-of its own clock after ``rst_n`` rises. A stopped clock does not prevent
-the assertion.
+The chip has two resets, the ``rst_n`` pad and the sample-path restart.
+Each clock domain leaves reset through its own two-flop synchronizer.
+
+==================== ============================================ ================================ ==========================================
+reset                clears                                       length                           release
+==================== ============================================ ================================ ==========================================
+``rst_n``            every register of every domain               at least 200 ns                  each domain at the second or third rising
+                                                                                                   edge of its own clock after ``rst_n`` rises
+restart, core side   FIFO reader, stations, array and readout     16 ``core_clk`` cycles, fixed    without waiting for ``rx_clk``
+                     state
+restart, ``rx_clk``  input capture, FIFO writer, sample           from the restart's first cycle   second or third rising edge of ``rx_clk``
+side                 numbering and run control                    to 64 ``core_clk`` cycles later  after those 64 cycles
+==================== ============================================ ================================ ==========================================
+
+``rst_n`` is asserted at once in every domain. Every register is reset
+asynchronously, so no clock needs to run while ``rst_n`` is low and a
+stopped clock does not prevent the assertion. ``core_clk`` must run when
+``rst_n`` rises. Its domain then leaves reset within three ``core_clk``
+periods (26 ns), long before the uplink can take its first nibble, so the
+``core_clk`` domain is never in reset alone. ``rx_clk`` and ``ul_clk`` may
+be stopped when ``rst_n`` rises. Their domain then stays in reset alone
+until its clock has given two or three rising edges, and the rest of the
+chip runs meanwhile:
+
+============ ======================================== ===========================================================
+domain       its ports while it is in reset           rest of the chip
+============ ======================================== ===========================================================
+``rx_clk``   ``fe_ctrl`` 0, ``rx_sample`` ignored     uplink and downlink work, and registers written meanwhile
+                                                      are kept and loaded when the domain leaves reset
+``ul_clk``   ``ul_valid`` and ``ul_data`` ignored     downlink works and the sample path stays idle
+============ ======================================== ===========================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``rx_sample`` is ignored while the ``rx_clk`` side is in reset or idle, the
+uplink takes nothing until it is ready (below), and ``dl_valid`` stays 0
+while the ``core_clk`` domain is in reset.
 
 The sample-path restart is commanded over the uplink (command 1). It
 resets the sample path alone and leaves the link unit, calibration and
-imaging running. Its length is fixed by the chip: the core side of the
-sample path is held for 16 ``core_clk`` cycles, and the ``rx_clk`` side is
-held from the command until 64 ``core_clk`` cycles later plus two or three
-``rx_clk`` edges. The ``rx_clk`` side stays in reset while ``rx_clk`` is
-stopped, and the core side is released without it.
+imaging running. Its length is fixed by the chip. If a run is under way,
+``fe_ctrl`` falls to 0 in the restart's first ``core_clk`` cycle, which
+marks that cycle at the pads. The reset of the ``rx_clk`` side acts without
+``rx_clk``, and that side stays in reset while ``rx_clk`` is stopped. The
+core side is released without it. The lengths cover what each side must
+clear. Within 16 ``core_clk`` cycles the FIFO reader has taken the write
+pointer, reset to 0, through its synchronizer, and the four stations have
+emptied. The ``rx_clk`` side is released at least 48 ``core_clk`` cycles
+after the core side, so the reader has settled before a new word is
+written. The configuration load is held off during the restart and started
+again after it.
+
+A configuration load that is pending when the ``rx_clk`` side leaves reset
+is taken at the third or fourth rising edge of ``rx_clk`` after that, and
+with ``run`` set this edge is E0. A restarted run therefore has its E0 at
+the fifth to seventh rising edge of ``rx_clk`` after the restart's 64
+``core_clk`` cycles. If only ``CONTROL`` was written while a stopped
+``rx_clk`` held that side in reset, the run has its E0 at the fifth to
+seventh rising edge of ``rx_clk`` after ``rst_n`` rose. A write that comes
+after the pending load was requested follows in a second load.
 
 =========================== ================================= ======================================
 item                        ``rst_n``                         restart
 =========================== ================================= ======================================
 ``fe_ctrl``                 0 during reset                    0 while the ``rx_clk`` side is in reset
+``rx_sample``               ignored until a run starts        ignored until the new run starts
 samples in flight           discarded                         discarded, with the integration in
                                                               progress; no frame is sent for it
 integration number          0                                 0
@@ -81,9 +128,14 @@ configuration registers     reset values                      kept, and loaded a
 error counters              0                                 kept
 frames already queued       dropped; ``dl_valid`` 0 at once   sent
 calibration and imaging     stopped and cleared               not affected
+gain and G-matrix writes    a write whose packet ended less   not affected
+                            than 1 us before ``rst_n`` fell
+                            may be lost, and its entry is
+                            then unknown
 uplink                      ignored until ready (below)       not affected
-``dl_clk``                  held low, toggles from the third  not affected
-                            ``core_clk`` edge after release
+``dl_clk``                  held low, first rises at the      not affected
+                            third or fourth ``core_clk`` edge
+                            after ``rst_n`` rises
 ``dl_valid``, ``dl_data``   0                                 not affected
 armed snapshot              cleared                           cleared
 =========================== ================================= ======================================
@@ -92,7 +144,10 @@ The uplink receiver ignores ``ul_valid`` and ``ul_data`` until its reset has
 ended and it has then seen ``ul_valid`` low at a rising edge of ``ul_clk``.
 A packet is therefore received if ``ul_valid`` is low at the fourth rising
 edge of ``ul_clk`` after ``rst_n`` rises and the packet's first nibble is at
-a later edge. A burst that is already under way is ignored whole.
+a later edge. The edges are counted from the rise of ``rst_n``, however long
+``ul_clk`` is stopped. A burst that is already under way when the reset ends
+is ignored whole, and so is one whose first nibble comes while ``rst_n`` is
+low.
 
 The SRAM contents are not reset. The gain table and the G-matrix hold what
 was last written, or unknown values after power-up.

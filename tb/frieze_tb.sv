@@ -71,6 +71,8 @@ module frieze_tb;
   int fe_edges_checked = 0;
   int reset_samples_checked = 0;
   int idle_bytes_checked = 0;
+  real shortest_reset = 1.0e9;
+  real longest_reset = 0.0;
 
   function automatic void finish_bench();
     foreach (passes[name])
@@ -79,6 +81,8 @@ module frieze_tb;
     $display("checked %-34s %0d", "outputs_during_reset", reset_samples_checked);
     $display("checked %-34s %0d", "dl_data_zero_between_frames", idle_bytes_checked);
     $display("checked %-34s %0d", "image_pixel_values", pixels_checked);
+    if (resets > 2)
+      $display("rst_n pulses after the start: %0d, %0.2f to %0.2f ns long", resets - 2, shortest_reset, longest_reset);
     $display("visibility values without a known gain: %0d", vis_words_unchecked);
     $display("pixels without known coefficients: %0d", pixels_unchecked);
     $display("visibility words and pixels checked against racing table writes: %0d, %0d",
@@ -134,13 +138,24 @@ module frieze_tb;
       #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // ul_clk also stops low or high on request, and its phase starts again when it resumes
+  bit ul_hold = 1'b0;
+  bit ul_hold_high = 1'b0;
+
   initial begin
     while (!clocks_on)
       #0.1;
     #(ul_phase);
     ul_start = $realtime;
-    forever
-      #(ul_period / 2.0) ul_clk = ~ul_clk;
+    forever begin
+      #(ul_period / 2.0);
+      if (ul_hold && ul_clk == ul_hold_high) begin
+        while (ul_hold)
+          #1.0;
+        ul_start = $realtime;
+      end
+      ul_clk = ~ul_clk;
+    end
   end
 
   // rx_clk stops low or high on request. fe_ctrl is sampled just before each rising edge, so the
@@ -277,6 +292,8 @@ module frieze_tb;
   int ul_end_countdown = 0;
   bit ul_busy = 1'b0;
   int ul_nibble_index = 0;
+  // a sender that resets the chip may also cut its own burst short
+  bit ul_cut_in_reset = 1'b0;
 
   function automatic logic [7:0] packet_crc(uplink_packet p);
     byte unsigned data [$];
@@ -297,7 +314,12 @@ module frieze_tb;
     return p;
   endfunction
 
+  // first_edge counts ul_clk edges from the release of rst_n, and -1 starts at the next edge, in reset or not
   function automatic bit ul_start_allowed(uplink_packet p, int idle_drives);
+    if (p.first_edge < 0)
+      return 1'b1;
+    if (!rst_n)
+      return 1'b0;
     if (p.first_edge != 0)
       return ul_edges_since_release == p.first_edge - 1;
     return idle_drives >= 1 && ul_edges_since_release >= 4;
@@ -323,7 +345,13 @@ module frieze_tb;
           ul_done++;
         end
       end
-      if (ul_active == null && ul_queue.size() > 0 && rst_n && ul_start_allowed(ul_queue[0], idle_drives)) begin
+      if (ul_active != null && ul_cut_in_reset && !rst_n) begin
+        ul_active.end_time = $realtime;
+        ul_active = null;
+        ul_busy = 1'b0;
+        ul_done++;
+      end
+      if (ul_active == null && ul_queue.size() > 0 && ul_start_allowed(ul_queue[0], idle_drives)) begin
         ul_active = ul_queue.pop_front();
         ul_busy = 1'b1;
         nibble_list.delete();
@@ -547,6 +575,7 @@ module frieze_tb;
   real run_deadline = 0.0;
   real run_request_time = 0.0;
   real restart_time = -1.0e9;
+  real restart_fall = -1.0;
   bit after_restart = 1'b0;
   logic [2:0] fe_expected = '0;
   logic [2:0] fe_restart = '0;
@@ -559,6 +588,7 @@ module frieze_tb;
   int schedule_phase = 0;
   longint unsigned acc [COUNTS];
   int run_starts = 0;
+  int run_start_edge = 0;
   int integrations_ended = 0;
   real completed_time [$];
   int dump_end_edges [$];
@@ -639,6 +669,16 @@ module frieze_tb;
     end
   endfunction
 
+  // E0 is the fifth to seventh rising edge of rx_clk after the rx_clk side's reset request ends
+  function automatic void check_rx_release(int r, real request_end, string name);
+    int edges;
+    edges = 0;
+    for (int e = r - 1; e >= 0 && edge_time[e] > request_end; e--)
+      edges++;
+    $display("run started at the rx_clk edge %0d after the rx_clk side's reset request ended", edges);
+    check(edges >= 5 && edges <= 7, name, $sformatf("E0 at the rx_clk edge %0d after the reset request ended", edges));
+  endfunction
+
   function automatic void model_run_start(int r);
     bit cal;
     logic [2:0] fe;
@@ -649,6 +689,8 @@ module frieze_tb;
                                               edge_time[r - 1] - restart_time));
     if (!after_restart && run_deadline_on && last_write_time > run_request_time)
       fail("bench_schedule", "a register was written between the run request and the run start");
+    if (after_restart && restart_fall >= 0.0 && last_write_time < restart_time)
+      check_rx_release(r, restart_fall + 64.0 * core_period, "restart_run_start_edge");
     run_deadline_on = 1'b0;
     after_restart = 1'b0;
     loaded = staging;
@@ -662,6 +704,7 @@ module frieze_tb;
     path_state = PATH_GUARD;
     guard_left = 1 + int'(loaded.guard);
     run_starts++;
+    run_start_edge = r;
   endfunction
 
   function automatic void end_integration(int r);
@@ -742,6 +785,7 @@ module frieze_tb;
     end
     path_state = PATH_RESTART;
     restart_time = $realtime;
+    restart_fall = -1.0;
     after_restart = 1'b1;
     integration_number = 0;
     schedule_phase = 0;
@@ -846,7 +890,18 @@ module frieze_tb;
     join_none
   end
 
+  real reset_fall_time = 0.0;
+
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
+
   always @(posedge rst_n) begin
+    if (resets > 2) begin
+      if ($realtime - reset_fall_time < shortest_reset)
+        shortest_reset = $realtime - reset_fall_time;
+      if ($realtime - reset_fall_time > longest_reset)
+        longest_reset = $realtime - reset_fall_time;
+    end
     if (resets >= 2) begin
       path_state = PATH_IDLE;
       ul_edges_since_release = 0;
@@ -931,7 +986,7 @@ module frieze_tb;
     end
     if (rst_n) begin
       $display("dl_clk first rose at core_clk edge %0d after rst_n rose", edges);
-      check(edges >= 3 && edges <= 6, "dl_clk_start_after_reset",
+      check(edges >= 3 && edges <= 4, "dl_clk_start_after_reset",
             $sformatf("dl_clk first rose at core_clk edge %0d after rst_n rose", edges));
     end
   endtask
@@ -945,10 +1000,13 @@ module frieze_tb;
       dl_change_time = $realtime;
     end
 
-  // the restart clears fe_ctrl at once, so only the other changes are tied to rx_clk
+  // the restart clears fe_ctrl at once, so only the other changes are tied to rx_clk. That fall
+  // marks the first core_clk cycle of the restart at the pads.
   initial
     forever begin
       @(fe_ctrl);
+      if (rst_n && path_state == PATH_RESTART && fe_ctrl === 3'b000 && restart_fall < 0.0)
+        restart_fall = $realtime;
       if (rst_n && path_state != PATH_OFF && path_state != PATH_RESTART
           && ($realtime - rx_rise_time > 0.5 || $realtime < rx_rise_time))
         fail("fe_ctrl_launch_edge", $sformatf("fe_ctrl changed to %b %0.2f ns after a rising edge of rx_clk",
@@ -1408,6 +1466,9 @@ module frieze_tb;
       "uplink": test_uplink();
       "config": test_config();
       "schedule": test_schedule();
+      "resetcycles": test_reset_cycles();
+      "domains": test_domains();
+      "randomreset": test_random_reset();
       default: fail("test_name", $sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -103,11 +103,21 @@
     pulse_reset(400.0);
   endtask
 
-  task automatic pulse_reset(real length);
+  // The edges are kept clear of core_clk and ul_clk edges, so that the bench counts their edges as the
+  // chip does. A reset placed at an exact time keeps its fall there, clear only of coincidence, and is
+  // lengthened by up to a few ns instead.
+  task automatic pulse_reset(real length, real earliest = -1.0, bit exact = 1'b0);
     real t;
-    t = $realtime + random_real(1.0, 40.0);
-    while (!clear_of_edges(t) || !clear_of_edges(t + length))
-      t += 0.37;
+    t = (earliest >= $realtime) ? earliest : $realtime + random_real(1.0, 40.0);
+    if (exact) begin
+      while (edge_distance(t, core_start, core_period / 2.0) < 0.05 || edge_distance(t, ul_start, ul_period / 2.0) < 0.05)
+        t += 0.1;
+      while (!clear_of_edges(t + length))
+        length += 0.1;
+    end else begin
+      while (!clear_of_edges(t) || !clear_of_edges(t + length))
+        t += 0.37;
+    end
     #(t - $realtime);
     rst_n = 1'b0;
     #(length);
@@ -644,4 +654,305 @@
       #100.0;
     wait_mid_integration(1000, 1000);
     send_register(address, value);
+  endtask
+
+  // reset helpers
+  task automatic stop_ul_clk(bit high);
+    ul_hold_high = high;
+    ul_hold = 1'b1;
+    while (ul_clk != high)
+      #1.0;
+    #(ul_period);
+  endtask
+
+  task automatic resume_ul_clk();
+    ul_hold = 1'b0;
+  endtask
+
+  task automatic wait_run_start(int starts);
+    activity = "waiting for the run to start";
+    while (run_starts <= starts)
+      #100.0;
+  endtask
+
+  // The earliest packet that the uplink must take after a reset starts a run. A snapshot of its first
+  // dump then checks the sample path, and a status frame the registers and the error counters.
+  // first_edge 5 is the first edge allowed after rst_n, and 0 the edge after the next gap.
+  task automatic access_after_reset(int first_edge);
+    uplink_packet p;
+    int starts;
+    starts = run_starts;
+    p = make_packet(8'd1, 16'd0, {$urandom, $urandom | 32'h1});
+    p.first_edge = first_edge;
+    send_packet(p);
+    wait_run_start(starts);
+    arm_and_wait_snapshot();
+    expect_status();
+  endtask
+
+  // rst_n falls at offset after an edge of rx_clk or ul_clk, while a status frame, an uplink packet and
+  // a run are under way. The sender cuts its burst at the reset or finishes it.
+  task automatic reset_in_traffic(bit on_uplink, real offset, bit cut);
+    real reference;
+    ul_cut_in_reset = cut;
+    request_status();
+    send_register(16'd3, random_range(0, 15));
+    activity = "waiting for a status frame and an uplink packet together";
+    while (!(frame_type == STATUS_TYPE && frame_byte_count >= 1 && frame_byte_count <= 12
+             && ul_busy && ul_nibble_index >= 2 && ul_nibble_index <= 16))
+      @(posedge dl_clk or posedge ul_clk);
+    if (!(path_state == PATH_INTEGRATE || path_state == PATH_GUARD))
+      fail("bench_schedule", "the reset does not fall in a run");
+    if (on_uplink)
+      @(posedge ul_clk);
+    else
+      @(posedge rx_clk);
+    reference = $realtime;
+    pulse_reset(RESET_LENGTH, reference + offset, 1'b1);
+    ul_cut_in_reset = 1'b0;
+    $display("rst_n fell %0.2f ns after a rising edge of %s", reset_fall_time - reference,
+             on_uplink ? "ul_clk" : "rx_clk");
+  endtask
+
+  // rst_n at its minimum length in every cycle of a sample FIFO transfer, an uplink FIFO transfer and a
+  // configuration load, each followed by the first access that the uplink must take
+  task automatic test_reset_cycles();
+    int steps;
+    int ended;
+    uplink_packet p;
+    steps = 16;
+    start_chip();
+    write_gain_table(0);
+    write_g_row(random_range(0, 63), 2000);
+    access_after_reset(0);
+
+    // samples written every rx_clk cycle, so one period holds the write and both synchronizer stages
+    for (int i = 0; i < steps; i++) begin
+      reset_in_traffic(1'b0, (real'(i) + random_real(0.0, 1.0)) * rx_period / real'(steps), i % 2 == 0);
+      access_after_reset(i % 2 == 0 ? 5 : 0);
+    end
+
+    // nibbles written every ul_clk cycle of a burst
+    for (int i = 0; i < steps; i++) begin
+      reset_in_traffic(1'b1, (real'(i) + random_real(0.0, 1.0)) * ul_period / real'(steps), i % 2 == 1);
+      access_after_reset(i % 2 == 1 ? 5 : 0);
+    end
+
+    // the load that starts a run, from its request through the acknowledge and its return to 0
+    pulse_reset(RESET_LENGTH);
+    for (int i = 0; i < 20; i++) begin
+      p = make_packet(8'd1, 16'd0, {$urandom, 32'h1});
+      p.first_edge = 5;
+      send_packet(p);
+      activity = "waiting for the packet that starts a run";
+      while (p.end_time == 0.0)
+        @(posedge ul_clk);
+      pulse_reset(RESET_LENGTH, p.end_time + (real'(i) + random_real(0.0, 1.0)) * 25.0, 1'b1);
+      $display("rst_n fell %0.1f ns after the run request, %0d runs started", reset_fall_time - p.end_time,
+               run_starts);
+    end
+
+    // a whole integration after the last reset
+    access_after_reset(5);
+    ended = integrations_ended;
+    activity = "integration after the resets";
+    while (integrations_ended <= ended)
+      #100.0;
+    wait_frames();
+    check(vis_frames_checked == 1 && image_frames_checked == 1 && vis_words_unchecked == 0, "integration_after_resets",
+          $sformatf("%0d visibility and %0d image frames, %0d values unchecked", vis_frames_checked,
+                    image_frames_checked, vis_words_unchecked));
+  endtask
+
+  // each clock domain alone in reset, and rst_n in every phase of a restart
+  task automatic test_domains();
+    uplink_packet p;
+    real resumed;
+    int starts;
+    int ended;
+    int restarts_before;
+    int offsets [24] = '{0, 1, 2, 4, 8, 12, 15, 16, 17, 24, 40, 56, 63, 64, 65, 66, 68, 70, 72, 74, 76, 78, 80, 84};
+    start_chip();
+    write_config(run_config(MIN_INT_LENGTH, 0, random_range(0, 3), 0, random_range(0, 4)));
+    write_gain_table(0);
+    start_run();
+    write_g_row(random_range(0, 31), 2000);
+    write_g_row(random_range(32, 63), 2000);
+
+    // ul_clk stops in the middle of a packet and rst_n comes meanwhile. The core_clk and rx_clk
+    // domains run on while the ul_clk domain stays in reset. The rest of the burst after ul_clk
+    // resumes is ignored whole, and the packet after the next gap is taken.
+    flush_uplink();
+    wait_mid_integration(500, 1000);
+    send_register(16'd3, random_range(0, 15));
+    activity = "waiting for an uplink packet to stop ul_clk in";
+    while (!(ul_busy && ul_nibble_index >= 4 && ul_nibble_index <= 10))
+      @(posedge ul_clk);
+    stop_ul_clk(1'($urandom));
+    pulse_reset(RESET_LENGTH);
+    activity = "ul_clk stopped after a reset";
+    for (int i = 0; i < 20; i++) begin
+      #(random_real(100.0, 200.0));
+      check(fe_ctrl === 3'b000 && dl_valid === 1'b0, "idle_with_ul_clk_stopped",
+            $sformatf("fe_ctrl %b, dl_valid %b", fe_ctrl, dl_valid));
+    end
+    resume_ul_clk();
+    access_after_reset(0);
+
+    // a packet that starts while rst_n is low is ignored, though most of it comes after the release
+    flush_uplink();
+    fork
+      pulse_reset(RESET_LENGTH);
+    join_none
+    @(negedge rst_n);
+    p = make_packet(8'd1, 16'd3, {$urandom, 32'h0000_0077});
+    p.first_edge = -1;
+    p.expect_ignored = 1'b1;
+    send_packet(p);
+    access_after_reset(0);
+
+    // rx_clk stops in a run and rst_n comes meanwhile. The rx_clk side stays in reset while the uplink
+    // and the downlink work, and a run written meanwhile starts once rx_clk resumes.
+    wait_mid_integration(500, 1000);
+    stop_rx_clk(1'($urandom));
+    pulse_reset(RESET_LENGTH);
+    starts = run_starts;
+    send_register(16'd0, 32'h1);
+    expect_status();
+    check(fe_ctrl === 3'b000, "fe_ctrl_with_rx_clk_stopped", $sformatf("fe_ctrl %b", fe_ctrl));
+    #(random_real(500.0, 2000.0));
+    check(fe_ctrl === 3'b000, "fe_ctrl_with_rx_clk_stopped", $sformatf("fe_ctrl %b", fe_ctrl));
+    resumed = $realtime;
+    resume_rx_clk();
+    wait_run_start(starts);
+    check_rx_release(run_start_edge, resumed, "rx_release_run_start_edge");
+    arm_and_wait_snapshot();
+
+    // rst_n in each phase of a restart, from its first cycle to past the rx_clk side's release
+    foreach (offsets[i]) begin
+      activity = "waiting for samples to restart in";
+      while (path_state != PATH_INTEGRATE)
+        #100.0;
+      restarts_before = restarts;
+      send_command(16'd1, 1'b1);
+      activity = "waiting for the restart at the pads";
+      while (!(restarts > restarts_before && restart_fall >= 0.0))
+        @(fe_ctrl or posedge ul_clk);
+      pulse_reset(RESET_LENGTH, restart_fall + (real'(offsets[i]) + random_real(0.1, 0.9)) * core_period, 1'b1);
+      $display("rst_n fell %0.2f core_clk cycles into a restart", (reset_fall_time - restart_fall) / core_period);
+      access_after_reset(5);
+    end
+
+    // a restart during a visibility frame lets the frame and the image of that integration go out
+    write_config(run_config(MIN_INT_LENGTH, 0, random_range(0, 3), 0, random_range(0, 4)));
+    write_gain_table(0, 0, 32);
+    ended = integrations_ended;
+    activity = "waiting for a visibility frame to restart during it";
+    while (!(frame_type == VIS_TYPE && frame_byte_count > 20))
+      #100.0;
+    check(integrations_ended == ended + 1, "bench_schedule", "not the first integration after the resets");
+    starts = run_starts;
+    send_command(16'd1, 1'b1);
+    wait_run_start(starts);
+    wait_frames();
+    check(vis_frames_checked == 1 && image_frames_checked == 1, "frames_through_restart",
+          $sformatf("%0d visibility and %0d image frames", vis_frames_checked, image_frames_checked));
+  endtask
+
+  // a run with random settings and traffic, hit by resets of random kind and time
+  task automatic test_random_reset();
+    int kind;
+    int ended;
+    int starts;
+    int kinds [6];
+    int order [8];
+    string names [6] = '{"rst_n", "restart", "restart and rst_n", "rst_n with rx_clk stopped",
+                         "rst_n with ul_clk stopped", "rst_n in a frame"};
+    start_chip();
+    write_gain_table(0);
+    write_gain_table(1);
+    write_config(run_config(MIN_INT_LENGTH + random_range(0, 2), random_range(0, 3), random_range(0, 3),
+                            random_range(0, 3), random_range(0, 8)));
+    start_run();
+    write_g_row(random_range(0, 31), 2000);
+    write_g_row(random_range(32, 63), 2000);
+    kinds = '{0, 0, 0, 0, 0, 0};
+
+    // every kind once in random order, then two more of any kind
+    for (int i = 0; i < 8; i++)
+      order[i] = (i < 6) ? i : random_range(0, 5);
+    for (int i = 5; i > 0; i--) begin
+      int j;
+      j = random_range(0, i);
+      kind = order[i];
+      order[i] = order[j];
+      order[j] = kind;
+    end
+
+    for (int event_index = 0; event_index < 8; event_index++) begin
+      kind = order[event_index];
+      kinds[kind]++;
+      flush_uplink();
+      activity = "random traffic before a reset";
+      #(random_real(1000.0, 30000.0));
+      for (int i = random_range(0, 3); i > 0; i--)
+        case (random_range(0, 3))
+          0: request_status();
+          1: send_command(16'd2);
+          2: write_gain_entry(random_range(0, 255));
+          default: write_g_word(random_range(0, 63), random_range(0, 63), 2000);
+        endcase
+      #(random_real(0.0, 3000.0));
+      $display("reset %0d: %s", event_index, names[kind]);
+      starts = run_starts;
+      case (kind)
+        0: pulse_reset(RESET_LENGTH);
+        1: send_command(16'd1, 1'b1);
+        2: begin
+          send_command(16'd1, 1'b1);
+          flush_uplink();
+          #(random_real(0.0, 90.0 * core_period));
+          pulse_reset(RESET_LENGTH);
+        end
+        3: begin
+          stop_rx_clk(1'($urandom));
+          pulse_reset(RESET_LENGTH);
+          #(random_real(0.0, 3000.0));
+          resume_rx_clk();
+        end
+        4: begin
+          stop_ul_clk(1'($urandom));
+          pulse_reset(RESET_LENGTH);
+          #(random_real(0.0, 3000.0));
+          resume_ul_clk();
+        end
+        default: begin
+          activity = "waiting for a frame to reset in";
+          request_status();
+          while (frame_byte_count < 2)
+            #10.0;
+          pulse_reset(RESET_LENGTH);
+        end
+      endcase
+
+      // a new configuration and run after a chip reset; a restart keeps both
+      flush_uplink();
+      if (kind != 1) begin
+        write_config(run_config(MIN_INT_LENGTH + random_range(0, 2), random_range(0, 3), random_range(0, 3),
+                                random_range(0, 3), random_range(0, 8)));
+        start_run();
+      end else
+        wait_run_start(starts);
+      arm_and_wait_snapshot();
+      expect_status();
+    end
+
+    ended = integrations_ended;
+    activity = "integration after the resets";
+    while (integrations_ended <= ended)
+      #100.0;
+    stop_run();
+    wait_frames();
+    $display("reset kinds: %0d rst_n, %0d restart, %0d together, %0d rx_clk stopped, %0d ul_clk stopped, %0d in a frame",
+             kinds[0], kinds[1], kinds[2], kinds[3], kinds[4], kinds[5]);
   endtask
