@@ -144,10 +144,10 @@ build/%/routed.odb: build/%/stamps/route.sum build/%/grt.odb
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp build/$*/$(call ORFS_RESULTS,$*)/5_route.odb $@
 
-# the top's ECO: one session a mode on the routed chip, the functional mode last
+# the top's ECO on the routed chip: electrical limits, hold in each test mode, then the functional mode
 build/frieze_corr/eco.odb: build/frieze_corr/stamps/eco.sum build/frieze_corr/routed.odb
 	cp build/frieze_corr/routed.odb $(FRIEZE_CORR_RESULTS)/5_route.odb
-	for mode in shift capture func; do \
+	for mode in electrical shift capture func; do \
 	  rm -f $(FRIEZE_CORR_RESULTS)/5_4_eco.odb; \
 	  $(call orfs,frieze_corr) run RUN_SCRIPT=$(CURDIR)/flow/frieze_corr/eco_parasitics.tcl ECO_MODE=$$mode \
 	    RUN_LOG_NAME_STEM=5_4_eco_parasitics_$$mode || exit 1; \

@@ -102,8 +102,9 @@ The 35 ``rx_clk`` port registers (I and Q of 16 pads, three ``fe_ctrl``)
 have a short tree of their own. The test mux sits beside the ``rx_clk``
 pad. Its output drives the root buffer of the main tree, a root buffer for
 the rising-edge port registers and, for the falling edge, an inverter at
-the root. Each root drives one leaf buffer for every group of up to eight
-registers along the pad column. The tree builder does not see this tree,
+the root. The flow sizes the two capture roots up to sg13g2_buf_16 and
+sg13g2_inv_16. Each root drives one sg13g2_buf_8 leaf for every group of up
+to eight registers along the pad column. The tree builder does not see this tree,
 so it is neither cloned nor padded to the depth of the main tree.
 
 Every sample input is timed against both edges with 5.5 ns maximum and
@@ -117,19 +118,19 @@ register needs
 
 The two pads are the same cell, but the falling edge of ``rx_clk`` leaves
 its pad on the fall arc, 0.68 to 0.86 ns at the slow corner against 0.13 ns
-for a rising data bit. For the Q registers, on the rising edge, c - d is the
-mux, the root and the leaf, about 0.6 ns at the slow corner, and no delay
-cell is needed. For the I registers c - d is about 1.56 ns at the slow
-corner, so each I bit takes one delay cell of about 0.5 ns, 16 in all.
-Run 18, whose Q bits went into the
-FIFO entries behind a deep tree (2.6 to 3.9 ns), had 363 buffers and delay
-cells between the 16 pads and their 144 registers
-(``scripts/pad_path_cells.tcl``). The main tree arrives up to about 2.5 ns
-after the capture tree, and each transfer between the two trees takes half a
-period (13.02 ns), so that difference costs neither setup nor hold. The
-port registers are therefore well ahead of the mean arrival of the whole
-``rx_clk`` tree, and the sign-off configuration lists them as registers
-clocked apart for pin timing.
+for a rising data bit. For the Q registers, on the rising edge, c - d is
+the mux, the root and the leaf, about 0.6 ns at the slow corner, and no
+delay cell is needed. For the I registers c - d is about 1.56 ns at the
+slow corner, so each I bit takes one delay cell of about 0.5 ns, 16 in all.
+Run 18, whose Q bits went into the FIFO entries behind a deep tree (2.6 to
+3.9 ns), had 363 buffers and delay cells between the 16 pads and their 144
+registers, and run 19 has these 16 (``scripts/pad_path_cells.tcl``). The
+main tree arrives up to about 2.5 ns after the capture tree, and each
+transfer between the two trees takes half a period (13.02 ns), so that
+difference costs neither setup nor hold. The port registers are therefore
+well ahead of the mean arrival of the whole ``rx_clk`` tree, and the
+sign-off configuration lists them as registers clocked apart for pin
+timing.
 
 FIFO word (39 bits):
 

@@ -24,9 +24,14 @@ set fifo u_core/u_input/u_sample_fifo
 set readout u_core/u_readout
 set rows $array_path/g_row*.u_row
 set segments [list \
-  sample "pads to I capture" [get_ports rx_sample*] [get_pins $input/u_ddr_capture/in_phase*/D] \
-  sample "pads to FIFO entry (Q)" [get_ports rx_sample*] [get_pins $fifo/entry*/D] \
-  sample "I capture to FIFO entry" [get_pins $input/u_ddr_capture/in_phase*/CLK] [get_pins $fifo/entry*/D] \
+  sample "pads to I capture" [get_ports rx_sample*] [get_pins $input/u_ddr_capture/in_phase*/D -filter "full_name !~ *aligned*"] \
+  sample "pads to Q capture" [get_ports rx_sample*] [get_pins $input/u_ddr_capture/quadrature*/D -filter "full_name !~ *aligned*"] \
+  sample "I capture to main tree" [get_pins $input/u_ddr_capture/in_phase*/CLK -filter "full_name !~ *aligned*"] \
+    [get_pins $input/u_ddr_capture/in_phase_aligned*/D] \
+  sample "Q capture to main tree" [get_pins $input/u_ddr_capture/quadrature*/CLK -filter "full_name !~ *aligned*"] \
+    [get_pins $input/u_ddr_capture/quadrature_aligned*/D] \
+  sample "main tree to FIFO entry" [get_pins [list $input/u_ddr_capture/in_phase_aligned*/CLK \
+    $input/u_ddr_capture/quadrature_aligned*/CLK]] [get_pins $fifo/entry*/D] \
   sample "FIFO entry to read register" [get_pins $fifo/entry*/CLK] [get_pins $fifo/read_word*/D] \
   sample "write pointer to synchronizer" [get_pins $fifo/write_gray*/CLK] [get_pins $fifo/g_pointer_sync*/stage0*/D] \
   sample "synchronizer stages" [get_pins $fifo/g_pointer_sync*/stage0*/CLK] [get_pins $fifo/g_pointer_sync*/data_out*/D] \

@@ -1,19 +1,19 @@
-# Last repairs on the routed chip, one mode (ECO_MODE) a session at the slow and fast corners:
-# electrical limits and setup in the functional mode, hold in every mode. Only new and resized cells
-# move, and only their nets are routed again.
+# Last repairs on the routed chip, one session a step (ECO_MODE) at the slow and fast corners:
+# electrical limits first, then hold in each test mode, then setup and hold in the functional mode.
+# Only new and resized cells move, and only their nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-read_sdc constraints/frieze_corr/$mode.sdc
+read_sdc constraints/frieze_corr/[expr { $mode == "electrical" ? "func" : $mode }].sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
 # With both corners in one session the divided clock takes the slow latency up to its divider at the
 # fast corner too, so its hold is left to the single-corner pass after the clock tree.
-if { $mode == "func" } {
+if { $mode == "func" || $mode == "electrical" } {
   set_false_path -hold -to [get_clocks dl_clk]
   set_false_path -hold -from [get_clocks dl_clk]
 }
@@ -23,7 +23,7 @@ read_spef $::env(RESULTS_DIR)/5_4_eco_$mode.spef
 set_propagated_clock [all_clocks]
 
 proc worst { corner delay } {
-  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
   if { [llength $paths] == 0 } {
     return none
   }
@@ -46,11 +46,86 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
 
-if { $mode == "func" } {
-  repair_design -slew_margin 20 -cap_margin 30
-  repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+proc centre { iterms } {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    incr y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  set count [llength $iterms]
+  return [list [ord::dbu_to_microns [expr { $x / $count }]] [ord::dbu_to_microns [expr { $y / $count }]]]
 }
-repair_timing -hold -hold_margin 0.05
+proc sta_pins { iterms } {
+  return [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+}
+
+if { $mode == "electrical" } {
+  # A register clock pin with a slow edge, where the tree builder hung it on an upper level across
+  # the array, gets a buffer beside it. At the slow corner 0.18 ns stands for the typical corner's
+  # 150 ps limit.
+  set slow_clocks {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+        && [get_property [lindex [sta_pins [list $iterm]] 0] slew_max] > 0.18 } {
+        dict lappend slow_clocks [$net getName] $iterm
+      }
+    }
+  }
+  set far_pins 0
+  set count 0
+  dict for {name iterms} $slow_clocks {
+    incr count
+    insert_buffer -net [get_nets $name] -load_pins [sta_pins $iterms] -location [centre $iterms] \
+      -buffer_cell sg13g2_buf_8 -buffer_name eco_clock_$count -net_name eco_clock_${count}_net
+    incr far_pins [llength $iterms]
+  }
+  utl::info FLW 943 "eco electrical: $far_pins clock pins buffered beside them"
+
+  # SRAM inputs above three quarters of their own slew limit get a buffer beside the pins that share
+  # their net, so that routing detours no longer set their edge.
+  set slow_pins {}
+  foreach inst [$block getInsts] {
+    if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+        continue
+      }
+      set slew [get_property [lindex [sta_pins [list $iterm]] 0] slew_max]
+      if { $slew > 0.75 * 0.5952 } {
+        dict lappend slow_pins [$net getName] $iterm
+      }
+    }
+  }
+  set count 0
+  dict for {name iterms} $slow_pins {
+    incr count
+    insert_buffer -net [get_nets $name] -load_pins [sta_pins $iterms] -location [centre $iterms] \
+      -buffer_cell sg13g2_buf_4 -buffer_name eco_sram_$count -net_name eco_sram_${count}_net
+  }
+  utl::info FLW 944 "eco electrical: [dict size $slow_pins] SRAM input nets buffered beside their pins"
+
+  repair_design -slew_margin 20 -cap_margin 30
+}
+
+# Sign-off reads 12% more capacitance at the slow corner than this extraction, so setup is repaired
+# with a margin that covers it. Buffer removal is left out: it crashed on the buffers that the
+# electrical session put beside the SRAM pins.
+if { $mode == "func" } {
+  repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_buffer_removal
+}
+if { $mode != "electrical" } {
+  repair_timing -hold -hold_margin 0.05
+}
 
 foreach inst [$block getInsts] {
   if { [dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] == [[$inst getMaster] getName] } {
