@@ -10,7 +10,7 @@ array, which routes up to Metal5, the router puts part of both buses on
 Metal5.
 The latencies in cycles are those that the chip testbench measures, on the
 RTL and on the routed netlist (sign-off's gate-level run). The delays and
-layers below are those of routed run 18 at the slow corner, from
+layers below are those of routed run 20 at the slow corner, from
 ``scripts/bus_latency.tcl`` and ``scripts/bus_layers.tcl``
 (``runs/bus_latency.rpt``).
 
@@ -22,8 +22,10 @@ Sample bus
 ============================ ======================== =============== ===========================
 station                      place (core, um)         clock           latency
 ============================ ======================== =============== ===========================
-I capture, falling edge      input strip, x 0 to 100  ``rx_clk``      0.5 rx cycle after launch
-pair written into the FIFO   input strip              ``rx_clk``      1.0 rx cycle
+I capture, falling edge      beside each pad          ``rx_clk``      0.5 rx cycle after launch
+Q capture, rising edge       beside each pad          ``rx_clk``      1.0 rx cycle
+pair on the main tree        input strip              ``rx_clk``      1.5 rx cycles
+pair written into the FIFO   input strip              ``rx_clk``      2.0 rx cycles
 Gray pointer synchronizer    input strip              ``core_clk``    2 core cycles
 read register                input strip              ``core_clk``    1 core cycle
 input unit output register   input strip              ``core_clk``    1 core cycle
@@ -33,33 +35,37 @@ row register (18) and        each row                 ``core_clk``    1 core cyc
 control station
 ============================ ======================== =============== ===========================
 
-Measured pad to row register: 3.00 to 3.32 rx cycles over eight snapshots
-at different clock phases (bound 5, equal for all elements by
+Measured pad to counter: 4.22 rx cycles in the snapshot run, on the RTL and
+on the routed netlist of run 20 (bound 5, equal for all elements by
 construction).
 
-================================ ============ ============ ==============================
-segment, run 18                  delay (ns)   slack (ns)   routed wire (mm), Metal2/3/4/5
-================================ ============ ============ ==============================
-pads to I capture                9.77         +0.60        3.0 / 1.6 / 1.5 / 0.0
-pads to FIFO entry (Q)           10.08        -0.48        4.4 / 2.7 / 1.8 / 0.0
-FIFO entry to read register      4.07         +4.29        2.7 / 2.5 / 3.4 / 0.0
-read register to output register 3.00         +4.84        0.9 / 1.0 / 0.8 / 0.0
-output register to array entry   1.50         +6.31        2.0 / 3.3 / 3.2 / 0.8
-array entry to trunk             0.62         +7.29        0.3 / 1.0 / 0.0 / 1.7
-trunk to row registers           2.09         +5.77        3.3 / 21.0 / 35.6 / 13.6
-================================ ============ ============ ==============================
+================================ ============ ============
+segment, run 20                  delay (ns)   slack (ns)
+================================ ============ ============
+pads to I capture                1.73         +6.81
+pads to Q capture                1.73         +6.31
+I capture to main tree           0.67         +12.69
+Q capture to main tree           0.68         +13.87
+main tree to FIFO entry          2.66         +10.50
+FIFO entry to read register      1.83         +6.52
+synchronizer to read register    4.19         +3.93
+read register to output register 1.70         +6.25
+output register to array entry   1.44         +6.12
+array entry to trunk             0.62         +7.29
+trunk to row registers           2.09         +5.77
+================================ ============ ============
 
-The two pad segments carry the hold delay cells that the 1.0 ns input hold
-needs against a capture clock 3.4 to 3.8 ns behind the ``rx_clk`` pad, and
-the Q segment misses setup by 0.48 ns. Inside the array the trunk reaches
-the rows on Metal3 to Metal5, since the array routes up to Metal5. No bus
-net uses TopMetal1.
+Each pad now drives one I and one Q register beside it, and only the I
+bits carry a hold delay cell, for the slow fall arc of the ``rx_clk`` pad.
+The wire by layer of run 20 was written by ``scripts/bus_layers.tcl`` but
+not yet copied into this page; no signal net uses TopMetal1
+(``scripts/signal_layers.py``, run 20).
 
 Readout bus
 -----------
 
 One count of w bits with its 9-bit index per core cycle, 288 counts per
-dump.
+dump. The segment table of this bus is still that of run 18.
 
 ============================ ======================== ===========================
 station                      place (core, um)         cycle from select

@@ -94,3 +94,59 @@ Sign-off on run 19 then showed two classes that the flow had not repaired:
 Run 20 adds the electrical session for both, a buffer beside each slow
 SRAM input and each slow register clock pin, and repairs functional setup
 with a 0.3 ns margin for sign-off's larger capacitance.
+
+Run 20
+------
+
+Run 20 rebuilt the tree with the capture protocol timed from the falling
+edge and ran the four ECO sessions::
+
+  [INFO FLW-0943] eco electrical: 7 clock pins buffered beside them
+  [INFO FLW-0944] eco electrical: 22 SRAM input nets buffered beside their pins
+  [INFO FLW-0941] eco electrical: 48 cells new, resized or moved, 92 nets to route
+  [INFO FLW-0941] eco shift: 10 cells new, resized or moved, 17 nets to route
+  [INFO FLW-0941] eco capture: 0 cells new, resized or moved, 0 nets to route
+  [INFO FLW-0941] eco func: 2 cells new, resized or moved, 4 nets to route
+
+The functional session's setup repair crashed in buffer removal on the new
+SRAM buffers. It was rerun alone with buffer removal left out, on the
+database that the capture session had written, and the other sessions were
+not rerun for that change, which touches only the functional session.
+
+Sign-off of run 20 (``--only`` the timing, layout and netlist checks, not
+drc, lvs or the bench on the RTL):
+
+=============================== ============== ==============
+item                            run 19         run 20
+=============================== ============== ==============
+setup, func, slow               -0.294 ns      -0.355 ns
+hold, worst mode and corner     +0.039 ns      +0.035 ns
+setup, shift / capture, slow    +3.11 / +10.41 +2.99 / +10.41
+clock slew, typical             405 ps         134 ps
+port skew (listed registers     passes         passes
+apart)
+SRAM inputs over slew limit     41             24
+IR drop                         not run        0.38%
+gate-level bench                not run        pass
+=============================== ============== ==============
+
+The setup miss is the same imaging path as run 19,
+``select_index[0]`` to ``chosen[102]``. The ECO's extraction, the flow's
+nominal one, gave it +0.31 ns, flat timing with the same extraction gives
++0.248 ns, and sign-off, with 12% more capacitance at the slow corner and
+its own via resistances, -0.355 ns. The ECO's 0.3 ns margin does not cover a
+difference of 0.6 ns on this path, which runs along the G-matrix SRAM
+column.
+
+The SRAM buffers did not cure the data inputs of G-matrix SRAMs 4 and 5:
+``A_DIN[48]`` now reads 2.78 ns, since the buffer beside the pins still
+drives the long net from the other pair's side, and the repair of the same
+session left two buffers at 330 fF against 300 fF. The next step is to
+split each such net at its driver, with one buffer for each SRAM pair, in
+the electrical session, and to judge setup in the ECO against sign-off's
+own parasitics (``signoff run --only parasitics``) rather than the flow's.
+
+Own checks on run 20: floorplan and flat utilization (49.9%), receiver
+registers beside their pads, scan shift (chains of 2,373 to 2,375 cycles),
+four-state reset, signal layers and flat timing at both corners (slow
+setup +0.248 ns, fast hold +0.049 ns) pass.

@@ -52,6 +52,12 @@ run level       RTL       stage     WNS ns  TNS ns     hold ns  DRC   overflow  
 18  frieze_corr a1dc53c   cts       +0.115  0          +0.112   n/a   not run                        0.615 mm2
 18  frieze_corr a1dc53c   grt       +0.040  0          -0.076   n/a   0 (9.1% used)                  0.650 mm2
 18  frieze_corr a1dc53c   final     -0.453  -5.832     +0.052   0     0                              0.652 mm2, flat 50.01%
+19  frieze_corr 52b4397   placed    +0.092  0          -0.593   n/a   not run                        0.546 mm2
+19  frieze_corr 52b4397   cts       +0.158  0          +0.120   n/a   not run                        0.608 mm2
+19  frieze_corr 52b4397   grt       -0.094  -0.000     +0.037   n/a   0 (GRT, 9.1% used)             0.640 mm2
+19  frieze_corr 52b4397   final     -0.294  -0.376     +0.039   0     0                              0.648 mm2, flat 49.9%
+20  frieze_corr db278fe   grt       -0.094  -0.000     +0.037   n/a   0 (GRT, 9.1% used)             0.640 mm2
+20  frieze_corr db278fe   final     -0.355  -0.459     +0.035   0     0                              0.649 mm2, flat 49.9%
 === =========== ========= ========= ======= ========== ======== ===== ============================== ======================
 
 "working" is the RTL of the working tree after 9bb01f0, with the array and
@@ -123,7 +129,19 @@ functional setup into the FIFO's Q entries missed by 0.453 ns
 (``top_run18.rst``). Run 18 is the last routed top of this RTL, streamed to
 GDS with seal ring and fill.
 
-Records: ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
+Run 19 is the first top with the receiver capture beside the pads (RTL
+52b4397): 16 cells on the pad paths against 363, every hold and both test
+modes met, flat utilization 49.9%, and functional setup missed by 0.294 ns
+on two imaging paths. Its sign-off found SRAM input slews and six register
+clock pins over their limits. Run 20 redid the tree with the capture
+protocol timed from the falling edge and added the ECO's electrical session:
+the clock pins and port skew now pass, but setup on the same imaging paths
+reads -0.355 ns, and 24 SRAM data inputs still exceed their slew limit
+(``receiver_capture.rst``). The final rows of runs 19 and 20 are sign-off's
+(its ``timing`` group only, on the routed databases; drc and lvs were not
+run on them).
+
+Records: ``receiver_capture.rst`` (runs 19 and 20), ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
 (run 5), ``floorplan_check.rst`` (run 7), ``array_route.rst`` (run 8),
 ``top_clock_tree.rst`` (runs 9 and 10), ``imaging_pipeline.rst`` (runs 10 and 12),
 ``top_signoff_first.rst`` (runs 12 and 14), ``top_run18.rst`` (runs 16 and 18),

@@ -12,61 +12,84 @@ sends both to the instrument computer. It is built in IHP SG13G2 at
 <img src="runs/frieze_corr_routed.png" width="420" alt="frieze_corr routed: pad ring, corr_array on the west, accumulator and table SRAMs in the middle column, eight G-matrix SRAMs on the east">
 
 **Status: not signed off.** `corr_array` is signed off: its routed block
-(run 11) gives SIGNOFF PASS, drc and lvs on its GDS included. The routed top
-(run 18) passes the netlist, crossing, bench, gate-level, electrical, power,
-IR, drc and lvs checks, the last two on its GDS with seal ring and fill. It
-misses functional setup by 0.453 ns on the receiver inputs
-and is open on test-mode timing and on clock skew at the receiver's capture
-registers, all from one cause, the clock path to those registers
-(`runs/top_run18.rst`). Every open item is in `signoff/pending`. The RTL is frozen at
-commit a1dc53c (`runs/rtl_freeze.rst`).
+(run 11, rebuilt byte for byte in run 12) gives SIGNOFF PASS, drc and lvs on
+its GDS included. The routed top (run 20) now captures each receiver bit in
+one register beside its pad on a short clock tree of its own, meets hold in
+every mode and corner, both test modes, clock slew and port skew, flat
+timing at both corners and every own check. It misses functional setup by
+0.355 ns on two imaging paths and the slew limit of 24 SRAM data inputs
+(`runs/receiver_capture.rst`). drc and lvs were not run on run 20; they
+passed on run 18's GDS. Every open item is in `signoff/pending`.
 
 ## Targets
 
 Slow corner (1.08 V, 125 C, 5% OCV, sign-off's extraction at 1.12 times
 the rules' capacitance) unless named otherwise. "Sign-off" is a
-`signoff run` on the named run's database.
+`signoff run` on the named run's database. Run 20 is the RTL of commit
+52b4397 with the flow of commit db278fe.
 
 | target | specification | measured | where | commit |
 |---|---|---|---|---|
 | core clock, corr_array | 8.68 ns, setup uncertainty 250 ps | +1.922 ns setup, +0.077 ns hold (fast); SIGNOFF PASS | run 11, `runs/signoff.csv` | a1dc53c |
-| core clock, chip (functional mode) | 8.68 ns; hold at slow and fast | setup -0.453 ns (`rx_sample` into the sample FIFO's Q entries, 31 endpoints); hold met at slow and fast (flat: +0.052 ns fast). Run 16, timed with the test ports from the registers' clock: setup +0.208, hold +0.025 | run 18, sign-off | a1dc53c |
-| flat timing across both levels | slow and fast | slow setup -0.478 ns (`rx_sample` into the FIFO's Q entries), hold +0.240; fast setup +1.233, hold +0.052 | `runs/flat_timing_slow.rpt`, `runs/flat_timing_fast.rpt`, run 18 | a1dc53c |
-| test modes (shift, capture) | 40 ns, ports at 40% | shift and capture: recovery -2.14 ns from `rst_n`, setup -1.40 ns into the falling-edge capture registers, hold -2.49 ns at one `scan_in` register | run 18, sign-off | a1dc53c |
-| port budgets | rx 1.0/5.5 ns, uplink 1.5/15 ns, downlink 7/1 ns into 10 pF, fe_ctrl 13 ns | met in the functional mode except `rx_sample` into the Q entries (above) | run 18, sign-off | a1dc53c |
-| sample latency | at most 5 rx cycles, equal for all elements | 3.31 rx cycles, RTL and routed netlist | bench `test=snapshot`, sign-off gatesim, run 18 | a1dc53c |
-| readout latency | at most 8 core cycles | 7, RTL and routed netlist | bench `test=workload`, sign-off gatesim | a1dc53c |
-| readout time | at most 300 core cycles | 295 | bench `test=workload` | a1dc53c |
-| image time | 8,192 core cycles | 8,192 | bench `test=workload` | a1dc53c |
-| utilization | 50%, flat | 50.01% routed (cells 0.652 + 0.507 mm2, SRAM 1.601 mm2, core 5.519 mm2) | `scripts/check_floorplan.py`, run 18 | a1dc53c |
-| cells | about 31,000 (limits 34,000 top) | 29,474 top and 19,708 array at synthesis | sign-off `size` | a1dc53c |
-| static IR drop | 3% per rail (2% top, 1% array) | array 0.04%; top 0.48% (VDD), 0.41% (VSS), fed from the six supply pad pairs | sign-off `ir` | a1dc53c |
-| layers | signals Metal1 to TopMetal1, TopMetal2 power only | no routed signal wire above TopMetal1 (top) or Metal5 (array) | `scripts/signal_layers.py`, run 18 | a1dc53c |
-| scan | four chains, full scan, clock gating | four chains of 2,358 to 2,360 cycles through the array, shifted on the routed netlists | `scripts/scan_shift.sh`, run 18 | a1dc53c |
-| four-state reset | no control output unknown after reset | fails on the routed run 18: `scan_out[3]` unknown (its chain ends on an imaging register loaded from an SRAM); passed on run 12 | `scripts/four_state.sh` | a1dc53c |
-| mutants | sign-off's bars | pass (top and array) | sign-off `mutants` | a1dc53c |
-| coverage | 90% lines and branches | pass (top and array) | sign-off `coverage` | a1dc53c |
-| GDS | seal ring and fill | streamed at both levels, seal ring and fill at the top; drc (main rules and density) and lvs pass at both levels, the array's extra rules too | sign-off `drc`, `lvs`, run 11 and run 18 | 003b790 |
+| core clock, chip (functional mode) | 8.68 ns; hold at slow and fast | setup -0.355 ns (`select_index[0]` to `chosen[102]`, 2 endpoints); hold +0.073 ns (fast) | run 20, sign-off | db278fe |
+| flat timing across both levels | slow and fast | slow setup +0.248 ns, hold +0.212; fast setup +1.259, hold +0.049 (the flow's nominal extraction) | `runs/flat_timing_slow.rpt`, `runs/flat_timing_fast.rpt`, run 20 | db278fe |
+| test modes (shift, capture) | 40 ns; shift ports at 40%, capture ports by the test protocol | shift setup +2.99 ns, capture +10.41 ns; hold +0.035 ns (fast) | run 20, sign-off | db278fe |
+| port budgets and skew | rx 1.0/5.5 ns, uplink 1.5/15 ns, downlink 7/1 ns into 10 pF, fe_ctrl 13 ns | met in every mode; the 35 receiver port registers are listed as clocked apart for pin timing | run 20, sign-off `sdc`, `clocks` | db278fe |
+| receiver pad paths | no hold delay cell (plan) | 16 delay cells, one on each I bit for the pad's slow fall arc (run 18: 363) | `scripts/pad_path_cells.tcl`, run 20 | db278fe |
+| clock slew | 150 ps at typical | 134 ps | run 20, sign-off `clocks` | db278fe |
+| electrical | Liberty's and the SDC's limits | 24 SRAM data inputs over 0.595 ns (up to 2.78 ns), two buffers at 330 fF against 300 fF | run 20, sign-off `electrical` | db278fe |
+| sample latency | at most 5 rx cycles, equal for all elements | 4.22 rx cycles, RTL and routed netlist | bench `test=snapshot`, sign-off gatesim, run 20 | db278fe |
+| readout latency | at most 8 core cycles | 7, RTL and routed netlist | bench `test=workload`, sign-off gatesim, run 20 | db278fe |
+| readout time | at most 300 core cycles | 295 | bench `test=workload` | e789203 |
+| image time | 8,192 core cycles | 8,192 | bench `test=workload` | e789203 |
+| utilization | 50%, flat | 49.9% (cells 0.648 + 0.507 mm2, SRAM 1.601 mm2, core 5.519 mm2) | `scripts/check_floorplan.py`, run 20 | db278fe |
+| outline | die 3,380 by 2,800 um | 9.464 mm2 | sign-off, run 20 | db278fe |
+| cells | about 31,000 (limits 34,000 top) | 29,470 top and 19,708 array at synthesis | sign-off `size` | db278fe |
+| static IR drop | 3% per rail (2% top, 1% array) | array 0.04%; top 0.38%, fed from the six supply pad pairs | sign-off `ir`, run 20 | db278fe |
+| power | typical corner, workload activity | 63.4 mW (array by its Liberty view, an estimate) | sign-off `power`, run 20 | db278fe |
+| layers | signals Metal1 to TopMetal1, TopMetal2 power only | no routed signal wire above TopMetal1 (top) or Metal5 (array) | `scripts/signal_layers.py`, run 20 | db278fe |
+| scan | four chains, full scan, clock gating | four chains of 2,373 to 2,375 cycles through the array, shifted on the routed netlists | `scripts/scan_shift.sh`, run 20 | db278fe |
+| four-state reset | no control output unknown after reset | pass on the routed netlists | `scripts/four_state.sh`, run 20 | db278fe |
+| bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL, including three reset runs (`doc/verification.rst`) | sign-off `bench` | e789203 |
+| mutants | sign-off's bars (85%) | top 83.3% (25 of 30) on the current RTL; array pass | sign-off `mutants`, CI | db278fe |
+| coverage | sign-off's bars | pass (top and array) on run 18's RTL; not rerun since | sign-off `coverage` | a1dc53c |
+| GDS | seal ring and fill | run 20's GDS streamed with seal ring and fill; drc and lvs passed on run 18's | sign-off `drc`, `lvs`, run 18 | 003b790 |
 
 ## Closed and open
 
 Closed: the specification (`doc/interface.rst`) and plan (`doc/plan.rst`),
-the design review table (`doc/design_review.rst`), a bit-exact reference
-model (`model/`), full-size RTL of both levels (frozen), the chip
-testbench, constraints for the func, shift and capture modes, the flow of
-both levels to GDS with pad ring, macro placement by query, power grids,
-scan chains, clock trees, single-corner hold repair, routing and the top's
-seal ring and fill, `corr_array` signed off, the scan shift simulation, flat
-timing with clock arrivals and bus latencies, and the routed bus plan
-(`doc/bus_plan.rst`).
+the design review table (`doc/design_review.rst`, with the review of run 18
+and of the receiver change), the verification map
+(`doc/verification.rst`), the test protocol and integration notes
+(`doc/integration.rst`), the pad list and bond diagram (`doc/pads.rst`,
+whose pin numbering must be checked against the previous correlator's
+pinout), a bit-exact reference model (`model/`), RTL of both levels, the
+chip testbench with the reset tests, constraints for the func, shift and
+capture modes, the flow of both levels to GDS with pad ring, macro and pad
+register placement by query, power grids, scan chains, the hand-built
+receiver capture tree, hold repair at each corner alone, a scripted ECO
+stage on the routed top, seal ring and fill, `corr_array` signed off, the
+hand-off views (`make views`) and the bus plan (`doc/bus_plan.rst`).
 
-Open, each in `signoff/pending` with its figure and cause: the receiver
-inputs' timing and port skew (the `rx_clk` tree puts the capture registers
-3.4 to 3.8 ns behind the pad, against 1.0 ns of input hold), reset recovery
-and removal in the test modes, the four-state check on the routed netlists,
-flat utilization 0.01 point over 50%, and the `routing`
-check's count of the bond pads' TopMetal2 as signal wiring, which is a
-fault of the check (`scripts/signal_layers.py` stands in).
+Open, each in `signoff/pending` with its figure and cause:
+
+- functional setup, -0.355 ns on two imaging paths at sign-off, where the
+  ECO's nominal extraction saw +0.31 ns;
+- electrical, 24 SRAM data inputs of the G-matrix pair 4 and 5 over their
+  slew limit, whose long nets the ECO's buffers beside the pins did not
+  shorten;
+- `routing`, a 'tool:' row: the check counts the 48 signal ports on the bond
+  pads' TopMetal2 as signal wiring, and `scripts/signal_layers.py` stands
+  in;
+- mutants: the draw on the RTL with the new receiver capture catches 25 of
+  30 (83.3% against 85%); the survivors, among them resets of registers
+  that live data always overwrite, need better tests;
+- the top's figures are not recorded, since it is not signed off.
+
+Not done: a full sign-off run of run 20 with drc and lvs, the kit's extra
+DRC rules on the top, and release 1.0 from a clean checkout
+(`make signoff` with `signoff run --release`). The views give only a
+typical SPEF, since the kit's extraction rules hold one model.
 
 ## Use
 
@@ -82,6 +105,8 @@ SG13G2 kit at `$PDK_ROOT`.
 | `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench and mutants, the flow through placement, early sign-off of both levels, macros and supplies of the placed levels, floorplan and scan targets |
 | `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers) |
 | `make pictures` | placed and routed layout pictures in `runs/` |
+| `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC by mode (`doc/integration.rst`, "Views") |
+| `make bond` | pad table and bond diagram in `doc/` from the routed top |
 
 Results go to `build/`, which is best made a link to a cache folder. A
 stage is redone when the content of its inputs changes (`flow/common/fingerprint.sh`).
