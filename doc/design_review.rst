@@ -130,3 +130,19 @@ V3   In the capture cycle the falling-edge I registers take   medium   The teste
 V4   The chain lengths, the sample latency and the bus plan   low      Updated from the routed run.                         this document set
      in the documents described the old capture.
 ==== ======================================================== ======== ==================================================== ================================
+
+Results
+-------
+
+On routed run 20 (sign-off's timing, layout and netlist checks, and the
+project's own checks): L1 passes at the pads, with 16 delay cells on the
+pad paths against 363 and every mode's setup and hold met there; L2 gives
+49.9% flat utilization, but 24 SRAM data inputs still exceed their slew
+limit (``signoff/pending``); L3 is answered in :doc:`plan`, "Counter
+width"; L4 passes (``scripts/four_state.sh``). V1 passes (``clocks``), V2
+gives the 16 cells and hold met at every corner, V3 passes in capture mode
+(setup +10.41 ns, hold +0.035 ns), and V4 is done in this document set.
+The R and S rows are covered by the bench runs named, all of which pass on
+the RTL (``doc/verification.rst``) and, through sign-off's gate-level run,
+on the routed netlist of run 20; S3 passes on run 20.
+

@@ -79,6 +79,26 @@ It halves the dump to 127 samples, so a dump comes every 381 core cycles,
 still above the 295 cycles of a readout, and the shortest integration is 29
 dumps. The count is in runs/ ("Counter width").
 
+The flow counts more. Sign-off's ``size`` check gives, at w = 7:
+
+=========== ============ =============
+level       synth_cells  logic_cells
+=========== ============ =============
+frieze_corr 29,470       27,449
+corr_array  19,708       19,318
+chip        49,178       46,767
+=========== ============ =============
+
+``synth_cells`` is the flow's synthesized netlist and ``logic_cells`` the
+routed one without buffers, clock tree and filler (top: run 20, array: run
+11). ``scripts/count_cells.sh`` maps the whole chip flat with Yosys's
+default ABC script, while the flow synthesizes each level with
+``ABC_AREA = 1``, whose script maps for delay and gives more and smaller
+cells on this kit, and keeps the hierarchy, so no logic is shared across
+module boundaries. The difference has not been broken down by unit.
+``COUNT_WIDTH`` is at its minimum of 7, so the size is what the function
+needs at this clock: nothing is padded or cut to approach 31,000.
+
 Sample path
 -----------
 
