@@ -18,8 +18,11 @@ one register beside its pad on a short clock tree of its own, meets hold in
 every mode and corner, both test modes, clock slew and port skew, flat
 timing at both corners and every own check. It misses functional setup by
 0.355 ns on two imaging paths and the slew limit of 24 SRAM data inputs
-(`runs/receiver_capture.rst`). drc and lvs were not run on run 20; they
-passed on run 18's GDS. Every open item is in `signoff/pending`.
+(`runs/receiver_capture.rst`). A full sign-off run of run 20 passes drc on
+its GDS with seal ring and fill; lvs and levels wait for a sign-off run of
+the array's GDS, which was streamed again in this session from its
+byte-identical database. Every open item is in `signoff/pending`. CI
+(`.ci/run` in a fresh clone) passed in 890 s on commit 491ee90.
 
 ## Targets
 
@@ -53,7 +56,7 @@ the rules' capacitance) unless named otherwise. "Sign-off" is a
 | bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL, including three reset runs (`doc/verification.rst`) | sign-off `bench` | e789203 |
 | mutants | sign-off's bars (85%) | top 83.3% (25 of 30) on the current RTL; array pass | sign-off `mutants`, CI | db278fe |
 | coverage | sign-off's bars | pass (top and array) on run 18's RTL; not rerun since | sign-off `coverage` | a1dc53c |
-| GDS | seal ring and fill | run 20's GDS streamed with seal ring and fill; drc and lvs passed on run 18's | sign-off `drc`, `lvs`, run 18 | 003b790 |
+| GDS | seal ring and fill | run 20's GDS with seal ring and fill: drc passes (main rules and density); lvs of the top passes except the array's own item, which needs the array's GDS signed off again | sign-off `drc`, `lvs`, run 20 | 427d9b5 |
 
 ## Closed and open
 
@@ -86,8 +89,8 @@ Open, each in `signoff/pending` with its figure and cause:
   that live data always overwrite, need better tests;
 - the top's figures are not recorded, since it is not signed off.
 
-Not done: a full sign-off run of run 20 with drc and lvs, the kit's extra
-DRC rules on the top, and release 1.0 from a clean checkout
+Not done: the array's sign-off on its newly streamed GDS (for the top's
+lvs and levels), the kit's extra DRC rules on the top, and release 1.0 from a clean checkout
 (`make signoff` with `signoff run --release`). The views give only a
 typical SPEF, since the kit's extraction rules hold one model.
 
