@@ -19,9 +19,11 @@ every mode and corner, both test modes, clock slew and port skew, flat
 timing at both corners and every own check. It misses functional setup by
 0.355 ns on two imaging paths and the slew limit of 24 SRAM data inputs
 (`runs/receiver_capture.rst`). A full sign-off run of run 20 passes drc on
-its GDS with seal ring and fill; lvs and levels wait for a sign-off run of
-the array's GDS, which was streamed again in this session from its
-byte-identical database. Every open item is in `signoff/pending`. CI
+its GDS with seal ring and fill; lvs and levels wait for the array's record:
+the array's own sign-off on its newly streamed GDS passes every check, drc
+and lvs included, except ``record``, because the bench's sample latency
+moved from 3.31 to 4.22 rx cycles, and its ``--record`` run is not done
+yet. Every open item is in `signoff/pending`. CI
 (`.ci/run` in a fresh clone) passed in 890 s on commit 491ee90.
 
 ## Targets
