@@ -90,8 +90,8 @@ build/frieze_corr/stamps/route.sum: build/frieze_corr/stamps/grt.sum FORCE
 	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "detailed" $<
 
 build/frieze_corr/stamps/eco.sum: build/frieze_corr/stamps/route.sum FORCE
-	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "detailed" $< flow/frieze_corr/eco.tcl flow/frieze_corr/eco_parasitics.tcl \
-	  flow/common/placed.tcl \
+	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "detailed" $< flow/frieze_corr/eco.tcl \
+	  flow/common/placed.tcl signoff/frieze_corr.toml \
 	  $(addprefix constraints/frieze_corr/,func.sdc shift.sdc capture.sdc test_ports.sdc clocks_func.sdc \
 	  clocks_downlink.sdc environment.sdc crossings.sdc receiver.sdc uplink.sdc downlink.sdc)
 
@@ -144,15 +144,18 @@ build/%/routed.odb: build/%/stamps/route.sum build/%/grt.odb
 	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp build/$*/$(call ORFS_RESULTS,$*)/5_route.odb $@
 
-# the top's ECO on the routed chip: electrical limits, hold in each test mode, then the functional mode
+# the top's ECO on the routed chip: electrical limits, hold in each test mode, then the functional mode.
+# Each session reads the parasitics that sign-off extracts from the database as it stands, one SPEF a
+# corner, so that the repairs see the slews and slacks that sign-off will judge.
+ECO_PARASITICS = build/frieze_corr/eco_parasitics
 build/frieze_corr/eco.odb: build/frieze_corr/stamps/eco.sum build/frieze_corr/routed.odb
 	cp build/frieze_corr/routed.odb $(FRIEZE_CORR_RESULTS)/5_route.odb
 	for mode in electrical shift capture func; do \
 	  rm -f $(FRIEZE_CORR_RESULTS)/5_4_eco.odb; \
-	  $(call orfs,frieze_corr) run RUN_SCRIPT=$(CURDIR)/flow/frieze_corr/eco_parasitics.tcl ECO_MODE=$$mode \
-	    RUN_LOG_NAME_STEM=5_4_eco_parasitics_$$mode || exit 1; \
+	  signoff run signoff/frieze_corr.toml --only parasitics -D database=$(FRIEZE_CORR_RESULTS)/5_route.odb \
+	    -j 3 --out $(ECO_PARASITICS) || exit 1; \
 	  $(call orfs,frieze_corr) run RUN_SCRIPT=$(CURDIR)/flow/frieze_corr/eco.tcl ECO_MODE=$$mode \
-	    RUN_LOG_NAME_STEM=5_4_eco_$$mode || exit 1; \
+	    ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics RUN_LOG_NAME_STEM=5_4_eco_$$mode || exit 1; \
 	  mv $(FRIEZE_CORR_RESULTS)/5_4_eco.odb $(FRIEZE_CORR_RESULTS)/5_route.odb || exit 1; \
 	done
 	cp $(FRIEZE_CORR_RESULTS)/5_route.odb $@

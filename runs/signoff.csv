@@ -2,7 +2,7 @@ name,figure,value
 corr_array,bench_image_cycles,8192
 corr_array,bench_readout_cycles,295
 corr_array,bench_readout_latency_cycles,7
-corr_array,bench_sample_latency_cycles,3.31
+corr_array,bench_sample_latency_cycles,4.22
 corr_array,cell_area_um2,508139
 corr_array,core_area_um2,816807
 corr_array,die_area_um2,840000

@@ -18,8 +18,11 @@ if { $mode == "func" || $mode == "electrical" } {
   set_false_path -hold -from [get_clocks dl_clk]
 }
 
-# parasitics of the routed wires, from eco_parasitics.tcl
-read_spef $::env(RESULTS_DIR)/5_4_eco_$mode.spef
+# sign-off's parasitics of the routed wires, one SPEF a corner
+set spef_names [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $spef_names $corner].spef
+}
 set_propagated_clock [all_clocks]
 
 proc worst { corner delay } {
@@ -88,8 +91,9 @@ if { $mode == "electrical" } {
   }
   utl::info FLW 943 "eco electrical: $far_pins clock pins buffered beside them"
 
-  # SRAM inputs above three quarters of their own slew limit get a buffer beside the pins that share
-  # their net, so that routing detours no longer set their edge.
+  # SRAM inputs above three quarters of their own slew limit get a buffer beside the pins of each
+  # SRAM pair on their net, and a buffer that drives such a net is sized up, since the net is then a
+  # long wire across the SRAM column to that buffer.
   set slow_pins {}
   foreach inst [$block getInsts] {
     if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
@@ -107,19 +111,44 @@ if { $mode == "electrical" } {
     }
   }
   set count 0
+  set drivers 0
   dict for {name iterms} $slow_pins {
-    incr count
-    insert_buffer -net [get_nets $name] -load_pins [sta_pins $iterms] -location [centre $iterms] \
-      -buffer_cell sg13g2_buf_4 -buffer_name eco_sram_$count -net_name eco_sram_${count}_net
+    set groups {}
+    foreach iterm [lsort -command { apply {{a b} { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } }} } $iterms] {
+      set y [ord::dbu_to_microns [[$iterm getBBox] yMin]]
+      if { [llength $groups] == 0 || $y - $last_y > 50 } {
+        lappend groups {}
+      }
+      lset groups end [concat [lindex $groups end] [list $iterm]]
+      set last_y $y
+    }
+    foreach group $groups {
+      incr count
+      insert_buffer -net [get_nets $name] -load_pins [sta_pins $group] -location [centre $group] \
+        -buffer_cell sg13g2_buf_8 -buffer_name eco_sram_$count -net_name eco_sram_${count}_net
+    }
+    set output [[$block findNet $name] getFirstOutput]
+    if { $output == "NULL" } {
+      continue
+    }
+    set driver [$output getInst]
+    if { [string match sg13g2_buf_* [[$driver getMaster] getName]]
+      && [[$driver getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16} } {
+      replace_cell [get_cells [$driver getName]] sg13g2_buf_8
+      incr drivers
+    }
   }
-  utl::info FLW 944 "eco electrical: [dict size $slow_pins] SRAM input nets buffered beside their pins"
+  utl::info FLW 944 "eco electrical: [dict size $slow_pins] SRAM input nets, $count buffers beside their pins, $drivers drivers sized up"
 
+  # Nets changed above have no extracted parasitics, and repair_design would take them as bare pin
+  # loads, so it works on placement estimates.
+  estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 30
 }
 
-# Sign-off reads 12% more capacitance at the slow corner than this extraction, so setup is repaired
-# with a margin that covers it. Buffer removal is left out: it crashed on the buffers that the
-# electrical session put beside the SRAM pins.
+# The wires that this session adds have no extracted parasitics, so setup is repaired with a margin
+# for them. Buffer removal is left out: it crashed on the buffers that the electrical session put
+# beside the SRAM pins.
 if { $mode == "func" } {
   repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_buffer_removal
 }
