@@ -91,7 +91,7 @@ build/frieze_corr/stamps/route.sum: build/frieze_corr/stamps/grt.sum FORCE
 
 build/frieze_corr/stamps/eco.sum: build/frieze_corr/stamps/route.sum FORCE
 	@$(FINGERPRINT) $@ flow/frieze_corr/config.mk "detailed" $< flow/frieze_corr/eco.tcl \
-	  flow/common/placed.tcl signoff/frieze_corr.toml \
+	  flow/common/placed.tcl \
 	  $(addprefix constraints/frieze_corr/,func.sdc shift.sdc capture.sdc test_ports.sdc clocks_func.sdc \
 	  clocks_downlink.sdc environment.sdc crossings.sdc receiver.sdc uplink.sdc downlink.sdc)
 
@@ -271,13 +271,25 @@ check-routed: final
 	openroad -python -exit scripts/signal_layers.py build/frieze_corr/final.odb TopMetal1
 	openroad -python -exit scripts/signal_layers.py build/corr_array/final.odb Metal5
 
-# the whole sign-off, array first, then the own checks; each runs whatever the one before gave
+# the whole sign-off, array first, then the own checks; each runs whatever the one before gave.
+# A release passes SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
 signoff: gds
 	status=0; \
-	signoff run signoff/corr_array.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/frieze_corr.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/corr_array.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/frieze_corr.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) -k check-routed || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules, which sign-off leaves out at a release of a die this size, run on the
+# top's GDS in a run of their own, from a copy of its configuration with them switched on.
+EXTRA_RULES = build/signoff_extra_rules
+.PHONY: drc-extra
+drc-extra: gds
+	mkdir -p $(EXTRA_RULES)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/frieze_corr.toml > $(EXTRA_RULES)/frieze_corr.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_RULES)/frieze_corr.toml
+	signoff run $(EXTRA_RULES)/frieze_corr.toml --only drc -j $(SIGNOFF_CORES) --out $(EXTRA_RULES)/run
 
 # hand-off views of both levels
 -include flow/views.mk

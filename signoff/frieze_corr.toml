@@ -14,7 +14,7 @@ synth = "build/frieze_corr/results/base/1_2_yosys.v"
 odb = "$database"
 gds = "$gds"
 
-# the kit's extra rules run only at the release, as for any die over 10,000 cells
+# the kit's extra rules take over an hour on this die, so they run on their own (make drc-extra)
 [decks]
 extra_rules = false
 
