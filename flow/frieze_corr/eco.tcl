@@ -156,6 +156,29 @@ if { $mode != "electrical" } {
   repair_timing -hold -hold_margin 0.05
 }
 
+# A hold cell between a scan_in pad and its chain head splits a routed net into two that have no
+# parasitics in this session, and one such path read 0.17 ns worse at sign-off than here. A chain
+# head left under 0.25 ns at either corner gets one more delay cell beside its pin.
+if { $mode == "shift" } {
+  set heads [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -from [get_ports scan_in*] -scenes $corner -slack_max 0.25 \
+      -group_path_count 100 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      dict set heads [get_full_name $pin] $pin
+    }
+  }
+  set count 0
+  dict for {name pin} $heads {
+    incr count
+    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set location [lmap value [$register getLocation] { ord::dbu_to_microns $value }]
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -location $location \
+      -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+  }
+  utl::info FLW 945 "eco shift: $count chain heads given one more delay cell"
+}
+
 foreach inst [$block getInsts] {
   if { [dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] == [[$inst getMaster] getName] } {
     if { [$inst getPlacementStatus] == "PLACED" } {
