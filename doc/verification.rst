@@ -25,7 +25,7 @@ Simulated times are from the sign-off run below.
      - content
      - simulated
    * - ``test=workload``, ``test=workload +seed=2``
-     - five minimum-length integrations back to back, calibration every fourth, table writes racing calibration and imaging
+     - five minimum-length integrations back to back, calibration every fourth, table writes racing calibration and imaging, void packets and rejected writes during the run
      - 684 us, 685 us
    * - ``test=snapshot``
      - snapshots at many points, held frames, pad-to-counter latency
@@ -40,8 +40,8 @@ Simulated times are from the sign-off run below.
      - ``rx_clk`` stopped in a run, in a restart and in a reset
      - 1.0 ms
    * - ``test=uplink``
-     - void packets, limits, counters
-     - 42 us
+     - void packets, limits, counters, then a run in test mode with ``rx_clk`` and ``ul_clk`` held
+     - 77 us
    * - ``test=config``
      - configuration loads, a restart with a load pending, a long integration
      - 3.0 ms
@@ -49,8 +49,8 @@ Simulated times are from the sign-off run below.
      - calibration schedule and its changes
      - 1.0 ms
    * - ``test=resetcycles +seed=3``
-     - ``rst_n`` at its minimum length in each cycle of the sample FIFO, uplink FIFO and configuration load transfers, each followed by the first access allowed
-     - 624 us
+     - ``rst_n`` at its minimum length in each cycle of the sample FIFO, uplink FIFO and configuration load transfers, each followed by the first access allowed, and the first integration after each reset among running samples
+     - 2.5 ms
    * - ``test=domains +seed=4``
      - each clock domain alone in reset, a packet begun in reset, ``rst_n`` in each phase of a restart, a restart during a frame
      - 620 us
@@ -62,10 +62,11 @@ Reset requirements
 ------------------
 
 Every row was run by
-``signoff run signoff/frieze_corr.toml --only design,bench -j 4 --out build/h3_signoff``
+``signoff run signoff/frieze_corr.toml --only design,bench -j 4``
 on the RTL of this revision, with the result ``design PASS`` (14 of 14
 items) and ``bench PASS`` (17 of 17 items, all 12 runs ``BENCH PASS``).
-The counts are the ``checked`` lines of the run logs.
+The 12 runs took 24.5 s of simulation together. The counts are the
+``checked`` lines of the run logs.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +92,11 @@ The counts are the ``checked`` lines of the run logs.
      - Every ``rst_n`` of ``resetcycles`` falls in a run, a status frame
        and an uplink packet together. A restart during a visibility frame
        lets that frame and its image out (``frames_through_restart``).
-       Restarts fall among gain writes. All pass.
+       Restarts fall among gain writes. After each of the 16 resets among
+       running samples in ``resetcycles``, the first integration of the
+       next run is checked value by value (``visibility_values``, 17 in
+       ``resetcycles``), so a sample held over the reset would show. All
+       pass.
    * - an access in the first cycle after each reset ends
      - ``reset``, ``resetcycles``, ``domains``, ``randomreset``
      - On the uplink, a packet with its first nibble at the fifth
@@ -106,9 +111,9 @@ The counts are the ``checked`` lines of the run logs.
        54 and 28). All pass.
    * - minimum length, alone and together
      - ``resetcycles``, ``domains``, ``reset``, ``restart``, ``rxstop``
-     - ``rst_n`` pulses of 200.00 to 204.60 ns (``resetcycles``) and 200.00
+     - ``rst_n`` pulses of 200.00 to 205.80 ns (``resetcycles``) and 200.00
        to 203.60 ns (``domains``). A pulse placed at an exact time is
-       lengthened by up to 4.6 ns so that its rise stays 1 ns off
+       lengthened by up to 5.8 ns so that its rise stays 1 ns off
        ``core_clk`` and 1.5 ns off ``ul_clk`` edges. The restart's length is
        fixed by the chip and checked by the E0 edge. Together: ``rst_n`` of
        200 ns at 24 points of a restart from its first cycle to its 84th
@@ -132,7 +137,7 @@ The counts are the ``checked`` lines of the run logs.
    * - no transfer accepted during reset
      - every run, and ``reset``, ``resetcycles``, ``domains``
      - ``fe_ctrl`` 0, ``dl_valid`` 0, ``dl_data`` 0 and ``dl_clk`` low every
-       2.9 ns while ``rst_n`` is low (``outputs_during_reset``, 3,817 in
+       2.9 ns while ``rst_n`` is low (``outputs_during_reset``, 3,821 in
        ``resetcycles``). A burst under way at the release, one from the
        third edge and one begun while ``rst_n`` is low are ignored whole,
        which the next status frame shows (``status_counters``,
@@ -145,6 +150,81 @@ The counts are the ``checked`` lines of the run logs.
        ``readout_latency_cycles`` 7, ``readout_cycles`` 295,
        ``image_cycles`` 8,192. Pass. Sign-off's power check takes its
        activity from a run named workload, and was not run here.
+
+Frame headers
+-------------
+
+Every header field of every frame is compared with the model when the
+frame's last byte arrives, after its length and CRC. The specification
+gives no delay from a packet to the counters that it changes, so a
+counter field must equal a value that the model held at some time in the
+1 us before byte 0 was launched. The runs and
+counts are those of the sign-off run above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - frame
+     - field
+     - check
+   * - visibility
+     - flags, integration, dumps
+     - equal to the model (``visibility_flags``,
+       ``visibility_integration_number``, ``visibility_dumps``)
+   * - visibility
+     - ``readout_latency_cycles``, ``readout_cycles``
+     - 1 to 8 and 288 to 300, because the specification gives only the
+       bounds (``readout_latency_bound``, ``readout_cycles_bound``)
+   * - visibility
+     - ``uplink_errors``, ``config_rejects``
+     - both equal to the model's counters at one time
+       (``visibility_counters``)
+   * - image
+     - flags, integration, ``image_cycles``
+     - equal to the model, ``image_cycles`` exactly 8,192
+   * - status
+     - width, ``CONTROL``, ``INT_LENGTH``, ``CAL_PERIOD``, states,
+       ``GUARD``
+     - equal to the values last written (``status_width``,
+       ``status_control`` and the other ``status_*`` checks)
+   * - status
+     - ``uplink_errors``, ``config_rejects``
+     - as for the visibility frame (``status_counters``)
+   * - status
+     - integrations
+     - at least the integrations whose vector must be complete (6
+       ``rx_clk`` edges after the last sample, then 2,644 ``core_clk``
+       cycles) and at most those whose last sample was paired before the
+       frame (``status_integrations``)
+
+In ``workload`` two void packets and two rejected ``INT_LENGTH`` writes
+are sent early in the run, so every visibility frame carries both counters
+above 0 and they change between frames (``visibility_counters_nonzero``,
+1 in each workload run, with 5 ``visibility_counters``). The ``uplink``
+run checks the exact counts of 16 void packets and 3 rejected writes in
+status frames, and their clearing by command 3. Both pass.
+
+Test mode
+---------
+
+At the end of the ``uplink`` run, ``test_mode`` is raised during an
+``rst_n`` pulse with ``scan_en`` at 0, and ``rx_clk`` and ``ul_clk`` are
+held. Three register packets are then driven on ``core_clk`` edges, which
+clock the uplink in this mode, to set ``OBS_STATE``, ``GUARD`` and
+``run``. Because every register is clocked from ``core_clk`` and every
+reset comes from ``rst_n`` alone, the checks are:
+
+* ``dl_clk`` first rises at the first ``core_clk`` edge after ``rst_n``
+  rises (``test_mode_dl_clk_start``).
+* ``fe_ctrl`` takes ``{1, OBS_STATE}`` within 1 us of the last packet,
+  although ``rx_clk`` never toggles (``test_mode_run_start``).
+* A stop written early in the first integration ends the run after
+  exactly 1 + ``GUARD`` + M x D ``core_clk`` edges, counted from E0
+  (``test_mode_run_length``).
+
+A second pulse lowers ``test_mode`` again, and the status frame that
+follows shows the reset state. All pass.
 
 Checks seen to fail
 -------------------
@@ -174,6 +254,21 @@ one change, and run as below. Each change makes the named check fail.
    * - ``dl_clk`` divider reset to 1
      - ``resetcycles``
      - ``dl_clk_during_reset``
+   * - ``rx_clk`` test multiplexer given a constant 1 in place of ``core_clk``
+     - ``uplink``
+     - ``test_mode_run_start``, ``test_mode_run_length``
+   * - ``core_clk`` domain reset taken through its synchronizer in test mode
+     - ``uplink``
+     - ``test_mode_dl_clk_start``
+   * - bit 0 of ``config_rejects`` held at 0 in the visibility frame
+     - ``workload``, ``workload +seed=2``, ``restart``
+     - ``visibility_counters``
+   * - valid bit of the sample path's output station kept through ``rst_n``
+     - ``resetcycles`` (5 of the 16 resets among samples), ``restart``
+     - ``visibility_values``
+   * - integrations counted in steps of 2
+     - ``snapshot``, ``restart``, ``config``, ``schedule``, both ``workload`` runs, ``randomreset``
+     - ``status_integrations`` (``snapshot``), ``visibility_integration_number`` (the others)
 
 Not covered
 -----------
@@ -185,6 +280,12 @@ Not covered
   FIFO and voids the next packet (``uplink_errors`` 1, the next write
   lost).
 * ``rst_n`` shorter than 200 ns, which the specification does not allow.
+* The upper bits of ``uplink_errors`` and ``config_rejects``. No run takes
+  either counter above 16, because 8,192 void packets would take about
+  7 ms of uplink time. Saturation at 65,535 is not reached either.
+* Test mode beyond the run above. The downlink, samples and integrations
+  in test mode, and scan shift, are not checked. Scan chains are inserted
+  after synthesis and are not in the RTL.
 * Metastability. The RTL's synchronizers never resolve late, so only the
   earliest edge of each window in the specification is seen (E0 at the
   fifth ``rx_clk`` edge, ``dl_clk`` at the third ``core_clk`` edge). The

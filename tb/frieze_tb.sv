@@ -590,7 +590,7 @@ module frieze_tb;
   int run_starts = 0;
   int run_start_edge = 0;
   int integrations_ended = 0;
-  real completed_time [$];
+  int completed_edges [$];
   int dump_end_edges [$];
   integration_record vis_queue [$];
   integration_record last_record = null;
@@ -725,7 +725,7 @@ module frieze_tb;
     vis_queue.push_back(rec);
     image_queue.push_back(rec);
     last_record = rec;
-    completed_time.push_back(rec.end_time);
+    completed_edges.push_back(r);
     integrations_ended++;
     integration_number = (integration_number + 1) % 65536;
 
@@ -790,7 +790,7 @@ module frieze_tb;
     integration_number = 0;
     schedule_phase = 0;
     load_pending = 1'b0;
-    completed_time.delete();
+    completed_edges.delete();
     run_deadline_on = staging.run;
     run_deadline = $realtime + LINK_LATENCY + 68.0 * core_period + 10.0 * rx_period;
   endfunction
@@ -862,6 +862,7 @@ module frieze_tb;
   real frames_released = 0.0;
 
   int vis_frames_checked = 0;
+  int vis_frames_with_counts = 0;
   logic [4:0] received_tags = '0;
   int image_frames_checked = 0;
   int status_frames_checked = 0;
@@ -902,7 +903,7 @@ module frieze_tb;
       if ($realtime - reset_fall_time > longest_reset)
         longest_reset = $realtime - reset_fall_time;
     end
-    if (resets >= 2) begin
+    if (resets >= 2 && !test_mode) begin
       path_state = PATH_IDLE;
       ul_edges_since_release = 0;
       release_time = $realtime;
@@ -933,7 +934,7 @@ module frieze_tb;
     log_counters();
     vis_queue.delete();
     image_queue.delete();
-    completed_time.delete();
+    completed_edges.delete();
     snapshot_armed = 1'b0;
     status_waiting = 1'b0;
     if (frame_bytes.size() > 0)
@@ -1152,6 +1153,8 @@ module frieze_tb;
     check(counters_seen(frame_launch - LINK_LATENCY, frame_launch, frame_field(10, 2), frame_field(12, 2)),
           "visibility_counters", $sformatf("integration %0d: uplink_errors %0d, config_rejects %0d, expected %0d, %0d",
                                            rec.number, frame_field(10, 2), frame_field(12, 2), uplink_errors, config_rejects));
+    if (frame_field(10, 2) != 0 && frame_field(12, 2) != 0)
+      vis_frames_with_counts++;
 
     mismatches = 0;
     first_mismatch = "";
@@ -1326,12 +1329,15 @@ module frieze_tb;
           $sformatf("states %02h, expected %02h", frame_bytes[12], {2'b00, staging.cal_state, 2'b00, staging.obs_state}));
     check(frame_field(13, 2) == int'(staging.guard), "status_guard",
           $sformatf("GUARD %0d, expected %0d", frame_field(13, 2), staging.guard));
+    // an integration counts by the time its vector is complete, and not before its last edge
     low = 0;
     high = 0;
-    foreach (completed_time[i]) begin
-      if (completed_time[i] <= frame_launch - 40000.0)
+    foreach (completed_edges[i]) begin
+      int settled;
+      settled = completed_edges[i] + 6;
+      if (settled < rx_edges && edge_time[settled] + (300.0 + 2304.0 + 40.0) * core_period <= frame_launch)
         low++;
-      if (completed_time[i] <= frame_launch)
+      if (edge_time[completed_edges[i]] <= frame_launch)
         high++;
     end
     completed = frame_field(15, 2);
@@ -1453,6 +1459,8 @@ module frieze_tb;
     watchdog_ns = 1.0e6 + 16.0 * (MIN_INT_LENGTH + 5) * DUMP_LENGTH * rx_period;
     if (test_name == "config")
       watchdog_ns += 2.0 * (65536.0 + DUMP_LENGTH) * rx_period;
+    if (test_name == "resetcycles")
+      watchdog_ns += 16.0 * (MIN_INT_LENGTH + 12) * DUMP_LENGTH * rx_period;
     ul_phase = random_real(0.0, ul_period);
     clocks_on = 1'b1;
     $display("test %s, seed %0d, core_clk %0.3f ns, rx_clk %0.3f ns, ul_clk %0.3f ns",

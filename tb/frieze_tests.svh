@@ -209,9 +209,15 @@
     write_gain_table(0);
     start_run();
     write_g_row(rows[0], 3000);
+
+    // void packets and rejected writes, so that the frames carry counts other than 0
+    send_void(make_packet(8'd1, 16'd4, {$urandom, $urandom}));
+    send_register(16'd1, MIN_INT_LENGTH - 1);
     write_g_row(rows[1], 32767);
     write_g_row(rows[2], 400);
+    send_void(make_packet(8'd2, 16'(random_range(0, 255)), {$urandom, $urandom}), 24, 1'b1);
     write_gain_table(1);
+    send_register(16'd1, 32'h0100_0000);
     write_g_row(rows[3], 1500);
 
     activity = "sustained integrations";
@@ -242,6 +248,10 @@
                     integrations_ended, vis_frames_checked, image_frames_checked));
     check(vis_words_unchecked == 0, "visibility_fully_checked",
           $sformatf("%0d values without a known gain", vis_words_unchecked));
+    check(uplink_errors == 2 && config_rejects == 2 && vis_frames_with_counts == vis_frames_checked,
+          "visibility_counters_nonzero",
+          $sformatf("modelled %0d errors and %0d rejects, %0d of %0d visibility frames with both above 0",
+                    uplink_errors, config_rejects, vis_frames_with_counts, vis_frames_checked));
     check(raced_gain_words > 0 && raced_pixels > 0, "table_races_checked",
           $sformatf("%0d visibility words and %0d pixels met a racing write", raced_gain_words, raced_pixels));
     $display("FIGURE readout_latency_cycles %0d", max_readout_latency);
@@ -538,6 +548,99 @@
     send_void(make_packet(8'd9, 16'd0, 64'h0));
     send_register(16'd1, MAX_INT_LENGTH + 1);
     expect_status();
+    test_mode_capture();
+  endtask
+
+  // nibbles launched after rising edges of core_clk, which clocks the uplink in test mode
+  task automatic send_packet_on_core_clk(uplink_packet p);
+    repeat (4)
+      @(posedge core_clk);
+    for (int i = 0; i < 24; i++) begin
+      #1.5;
+      ul_valid = 1'b1;
+      ul_data = i[0] ? p.bytes[i / 2][3:0] : p.bytes[i / 2][7:4];
+      @(posedge core_clk);
+    end
+    #1.5;
+    ul_valid = 1'b0;
+    ul_data = '0;
+  endtask
+
+  // Test mode clocks every register from core_clk and takes every reset straight from rst_n. rx_clk
+  // and ul_clk are held throughout, so the run below can only start and count on core_clk edges.
+  task automatic test_mode_capture();
+    int obs;
+    int guard;
+    int edges;
+    int run_edges;
+    int run_expected;
+    real sent;
+    flush_uplink();
+    activity = "test mode";
+    obs = random_range(1, 3);
+    guard = random_range(0, 7);
+    stop_rx_clk(1'($urandom));
+    stop_ul_clk(1'($urandom));
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    #(RESET_LENGTH / 2.0);
+    test_mode = 1'b1;
+    #(RESET_LENGTH / 2.0);
+    @(negedge core_clk);
+    rst_n = 1'b1;
+
+    // no reset synchronizer, so dl_clk rises at the first core_clk edge
+    edges = 0;
+    while (edges < 8) begin
+      @(posedge core_clk);
+      edges++;
+      #1.0;
+      if (dl_clk)
+        break;
+    end
+    check(edges == 1, "test_mode_dl_clk_start",
+          $sformatf("dl_clk first rose at core_clk edge %0d after rst_n rose in test mode", edges));
+
+    send_packet_on_core_clk(make_packet(8'd1, 16'd2,
+                                        {$urandom, noise_schedule(run_config(MIN_INT_LENGTH, 0, obs, 0, 0))}));
+    send_packet_on_core_clk(make_packet(8'd1, 16'd3, {$urandom, 32'(guard)}));
+    send_packet_on_core_clk(make_packet(8'd1, 16'd0, {$urandom, 32'h1}));
+    sent = $realtime;
+    while (fe_ctrl === 3'b000 && $realtime - sent < LINK_LATENCY) begin
+      @(posedge core_clk);
+      #0.5;
+    end
+    check(fe_ctrl === {1'b1, 2'(obs)}, "test_mode_run_start",
+          $sformatf("fe_ctrl %b %0.1f ns after run was written with rx_clk held, expected %b", fe_ctrl,
+                    $realtime - sent, {1'b1, 2'(obs)}));
+
+    // a stop written early in the first integration ends the run at its last edge, 1 + GUARD + M x D
+    // core_clk edges after E0
+    run_expected = 1 + guard + MIN_INT_LENGTH * DUMP_LENGTH;
+    run_edges = 0;
+    fork
+      send_packet_on_core_clk(make_packet(8'd1, 16'd0, {$urandom, 32'h0}));
+      while (fe_ctrl === {1'b1, 2'(obs)} && run_edges <= run_expected) begin
+        @(posedge core_clk);
+        run_edges++;
+        #0.5;
+      end
+    join
+    check(run_edges == run_expected && fe_ctrl === 3'b000, "test_mode_run_length",
+          $sformatf("fe_ctrl %b after %0d core_clk edges of the run, expected 000 after %0d", fe_ctrl, run_edges,
+                    run_expected));
+
+    // back to operation through a reset
+    resume_rx_clk();
+    resume_ul_clk();
+    fork
+      pulse_reset(RESET_LENGTH);
+    join_none
+    @(negedge rst_n);
+    #1.0;
+    test_mode = 1'b0;
+    @(posedge rst_n);
+    expect_status();
   endtask
 
   task automatic test_config();
@@ -719,6 +822,8 @@
   task automatic test_reset_cycles();
     int steps;
     int ended;
+    int vis_expected;
+    int images_before;
     uplink_packet p;
     steps = 16;
     start_chip();
@@ -726,10 +831,20 @@
     write_g_row(random_range(0, 63), 2000);
     access_after_reset(0);
 
-    // samples written every rx_clk cycle, so one period holds the write and both synchronizer stages
+    // samples written every rx_clk cycle, so one period holds the write and both synchronizer stages.
+    // The first integration after each of these resets is checked, so a sample held over the reset
+    // would show in its values.
+    vis_expected = 0;
     for (int i = 0; i < steps; i++) begin
       reset_in_traffic(1'b0, (real'(i) + random_real(0.0, 1.0)) * rx_period / real'(steps), i % 2 == 0);
       access_after_reset(i % 2 == 0 ? 5 : 0);
+      ended = integrations_ended;
+      activity = "first integration after a reset in traffic";
+      while (integrations_ended <= ended)
+        #100.0;
+      vis_expected++;
+      while (vis_frames_checked < vis_expected)
+        #100.0;
     end
 
     // nibbles written every ul_clk cycle of a burst
@@ -754,12 +869,14 @@
 
     // a whole integration after the last reset
     access_after_reset(5);
+    images_before = image_frames_checked;
     ended = integrations_ended;
     activity = "integration after the resets";
     while (integrations_ended <= ended)
       #100.0;
     wait_frames();
-    check(vis_frames_checked == 1 && image_frames_checked == 1 && vis_words_unchecked == 0, "integration_after_resets",
+    check(vis_frames_checked == vis_expected + 1 && image_frames_checked == images_before + 1
+          && vis_words_unchecked == 0, "integration_after_resets",
           $sformatf("%0d visibility and %0d image frames, %0d values unchecked", vis_frames_checked,
                     image_frames_checked, vis_words_unchecked));
   endtask
