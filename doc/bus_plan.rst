@@ -10,7 +10,7 @@ array, which routes up to Metal5, the router puts part of both buses on
 Metal5.
 The latencies in cycles are those that the chip testbench measures, on the
 RTL and on the routed netlist (sign-off's gate-level run). The delays and
-layers below are those of routed run 20 at the slow corner, from
+layers below are those of routed run 22 at the slow corner, from
 ``scripts/bus_latency.tcl`` and ``scripts/bus_layers.tcl``
 (``runs/bus_latency.rpt``).
 
@@ -36,36 +36,39 @@ control station
 ============================ ======================== =============== ===========================
 
 Measured pad to counter: 4.22 rx cycles in the snapshot run, on the RTL and
-on the routed netlist of run 20 (bound 5, equal for all elements by
+on the routed netlist of run 22 (bound 5, equal for all elements by
 construction).
 
-================================ ============ ============
-segment, run 20                  delay (ns)   slack (ns)
-================================ ============ ============
-pads to I capture                1.73         +6.81
-pads to Q capture                1.73         +6.31
-I capture to main tree           0.67         +12.69
-Q capture to main tree           0.68         +13.87
-main tree to FIFO entry          2.66         +10.50
-FIFO entry to read register      1.83         +6.52
-synchronizer to read register    4.19         +3.93
-read register to output register 1.70         +6.25
-output register to array entry   1.44         +6.12
-array entry to trunk             0.62         +7.29
-trunk to row registers           2.09         +5.77
-================================ ============ ============
+================================ ============ ============ ========================================
+segment, run 22                  delay (ns)   slack (ns)   routed wire (mm), Metal2/3/4/5/TopMetal1
+================================ ============ ============ ========================================
+pads to I capture                1.73         +6.81        0.3 / 0.7 / 0.0 / 0.0 / 0.0
+pads to Q capture                1.73         +6.31        0.2 / 0.7 / 0.0 / 0.0 / 0.0
+I capture to main tree           0.67         +12.70       2.1 / 0.4 / 1.6 / 0.0 / 0.0
+Q capture to main tree           0.68         +13.87       2.0 / 0.3 / 1.8 / 0.0 / 0.0
+main tree to FIFO entry          2.66         +10.48       3.5 / 2.7 / 2.8 / 0.0 / 0.0
+FIFO entry to read register      1.77         +6.57        2.5 / 2.3 / 5.0 / 0.0 / 0.0
+write pointer to synchronizer    0.43         +7.88        0.0 / 0.0 / 0.0 / 0.0 / 0.0
+synchronizer stages              0.36         +7.70        0.0 / 0.0 / 0.0 / 0.0 / 0.0
+synchronizer to read register    4.19         +3.94        0.8 / 0.8 / 0.3 / 0.0 / 0.0
+read register to output register 1.70         +6.27        1.1 / 0.8 / 0.3 / 0.1 / 0.0
+output register to array entry   1.44         +6.13        2.9 / 3.5 / 3.4 / 0.8 / 0.1
+array entry to trunk             0.62         +7.29        0.3 / 1.0 / 0.0 / 1.7 / 0.0
+trunk to row registers           2.09         +5.77        3.3 / 21.0 / 35.6 / 13.6 / 0.0
+trunk to control station         2.09         +5.77        2.3 / 15.2 / 25.7 / 8.8 / 0.0
+================================ ============ ============ ========================================
 
 Each pad now drives one I and one Q register beside it, and only the I
 bits carry a hold delay cell, for the slow fall arc of the ``rx_clk`` pad.
-The wire by layer of run 20 was written by ``scripts/bus_layers.tcl`` but
-not yet copied into this page; no signal net uses TopMetal1
-(``scripts/signal_layers.py``, run 20).
+The routed wire is the length of the nets on the worst path to each
+endpoint, both levels together. No signal net is routed above TopMetal1
+(``scripts/signal_layers.py``, run 22).
 
 Readout bus
 -----------
 
 One count of w bits with its 9-bit index per core cycle, 288 counts per
-dump. The segment table of this bus is still that of run 18.
+dump.
 
 ============================ ======================== ===========================
 station                      place (core, um)         cycle from select
@@ -83,20 +86,21 @@ accumulator write            SRAM port B              7
 Measured: 7 core cycles from select to write (bound 8) and 295 cycles from
 loading the holding registers to the last write (bound 300).
 
-=================================== ============ ============ ==============================
-segment, run 18                     delay (ns)   slack (ns)   routed wire (mm), Metal2/3/4/5
-=================================== ============ ============ ==============================
-select to row mux                   3.73         +4.15        8.4 / 16.4 / 26.0 / 3.2
-row mux to column stage             1.91         +5.93        0.5 / 2.0 / 8.3 / 2.2
-column stage to array output        0.80         +7.23        0.2 / 0.5 / 0.3 / 0.0
-array output to readout input       0.65         +6.88        1.1 / 1.9 / 0.3 / 0.5
-readout input to SRAM read port     5.68         +1.10        1.4 / 1.8 / 1.6 / 0.6
-SRAM read to read-data capture      7.04         +2.11        1.8 / 1.0 / 0.6 / 0.1
-read-data capture to sum register   5.42         +2.59        0.6 / 1.3 / 0.0 / 0.0
-sum register to SRAM write port     1.49         +5.12        3.0 / 4.2 / 2.3 / 1.3
-=================================== ============ ============ ==============================
+================================= ============ ============ ========================================
+segment, run 22                   delay (ns)   slack (ns)   routed wire (mm), Metal2/3/4/5/TopMetal1
+================================= ============ ============ ========================================
+select to row mux                 3.73         +4.15        8.4 / 16.4 / 26.0 / 3.2 / 0.0
+row mux to column stage           1.91         +5.92        0.5 / 2.0 / 8.3 / 2.2 / 0.0
+column stage to array output      0.80         +7.23        0.2 / 0.5 / 0.3 / 0.0 / 0.0
+array output to readout input     0.65         +6.90        0.8 / 1.8 / 0.6 / 0.3 / 0.0
+readout input to SRAM read port   5.63         +1.14        1.2 / 2.1 / 1.6 / 1.3 / 0.3
+readout input to aligned count    0.59         +7.39        0.2 / 0.5 / 0.1 / 0.0 / 0.0
+SRAM read to read-data capture    7.01         +2.04        1.6 / 0.4 / 0.7 / 0.0 / 0.0
+read-data capture to sum register 5.48         +2.43        0.5 / 1.6 / 0.1 / 0.0 / 0.0
+sum register to SRAM write port   1.15         +5.41        2.0 / 2.7 / 3.1 / 2.4 / 0.0
+================================= ============ ============ ========================================
 
-The readout bus meets setup at every station with at least 1.10 ns.
+The readout bus meets setup at every station with at least 1.14 ns.
 
 Other long paths
 ----------------

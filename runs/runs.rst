@@ -58,6 +58,8 @@ run level       RTL       stage     WNS ns  TNS ns     hold ns  DRC   overflow  
 19  frieze_corr 52b4397   final     -0.294  -0.376     +0.039   0     0                              0.648 mm2, flat 49.9%
 20  frieze_corr db278fe   grt       -0.094  -0.000     +0.037   n/a   0 (GRT, 9.1% used)             0.640 mm2
 20  frieze_corr db278fe   final     -0.355  -0.459     +0.035   0     0                              0.649 mm2, flat 49.9%
+21  frieze_corr 078e6bd   final     +0.410  0          -0.120   0     0                              0.651 mm2, flat 50.0%
+22  frieze_corr 62c5b16   final     +0.410  0          +0.051   0     0                              0.651 mm2, flat 50.0%
 === =========== ========= ========= ======= ========== ======== ===== ============================== ======================
 
 "working" is the RTL of the working tree after 9bb01f0, with the array and
@@ -141,7 +143,15 @@ reads -0.355 ns, and 24 SRAM data inputs still exceed their slew limit
 (its ``timing`` group only, on the routed databases; drc and lvs were not
 run on them).
 
-Records: ``receiver_capture.rst`` (runs 19 and 20), ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
+Runs 21 and 22 keep run 20's route and change only the ECO stage, whose
+sessions now read sign-off's own parasitics, one SPEF a corner
+(``eco_parasitics.rst``). Run 21 met functional setup (+0.410 ns) and
+every electrical limit, and missed one shift hold path at the fast corner
+by 0.120 ns. Run 22 closed it with one more delay cell at that chain head.
+Its full sign-off passes every check but the ``routing`` tool row, and its
+rows are sign-off's, drc and lvs included.
+
+Records: ``eco_parasitics.rst`` (runs 21 and 22), ``receiver_capture.rst`` (runs 19 and 20), ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
 (run 5), ``floorplan_check.rst`` (run 7), ``array_route.rst`` (run 8),
 ``top_clock_tree.rst`` (runs 9 and 10), ``imaging_pipeline.rst`` (runs 10 and 12),
 ``top_signoff_first.rst`` (runs 12 and 14), ``top_run18.rst`` (runs 16 and 18),
