@@ -114,13 +114,15 @@ view                               contents
                                    clock-only SDC; the top's view models the functional mode only
 ``LEVEL.v``                        the routed netlist without filler, pad spacers and bond pads,
                                    antenna diodes included so that it matches the SPEF
-``LEVEL_typ.spef``                 the flow's extraction with the kit's rules
+``LEVEL_{slow,typ,fast}.spef``     sign-off's extraction of the final database, one file a corner
 ``LEVEL_{func,shift,capture}.sdc`` each mode's SDC, read on the final database and written as one
                                    file with no ``source`` line
 ================================== ==============================================================
 
-The kit's extraction rules hold one model, so only the typical SPEF is
-written, and every corner's Liberty view is timed with it. The top's
+The kit's extraction rules hold one model, which sign-off scales by corner
+(wire capacitance 1.12 times typical at slow, 0.88 times at fast), and each
+corner's Liberty view is timed with that corner's SPEF. The top's SPEF
+holds the top alone, with the array as a macro. The top's
 Liberty view has no arcs for ``dl_clk``, ``dl_data`` and ``dl_valid``,
 whose registers run on the clock generated at the divider. Time the
 downlink from the netlist, the SPEF and the func SDC instead.

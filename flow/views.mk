@@ -31,10 +31,13 @@ frieze_corr_needs = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/corr_array/corr_ar
 corr_array_model_sdc = constraints/corr_array/abstract.sdc
 frieze_corr_model_sdc = flow/frieze_corr/timing_model.sdc
 
-# The platform has one set of extraction rules (rcx_patterns.rules) and no corner of its own, so the
-# flow's extraction is handed over as the typical SPEF and every corner's Liberty is timed with it.
-# No scale is put on it for the slow and fast corners.
-view_spef = build/$(1)/$(ORFS_RESULTS)/6_final.spef
+# SPEF of each corner from sign-off's own extraction of the final database, which scales the kit's
+# single set of rules by corner
+VIEW_SIGNOFF_CORNER_slow = slow_1p08V_125C
+VIEW_SIGNOFF_CORNER_typ = typ_1p20V_25C
+VIEW_SIGNOFF_CORNER_fast = fast_1p32V_m40C
+view_parasitics = $(VIEWS)/parasitics/$(1)
+view_spef = $(VIEWS)/$(1)/$(1)_$(2).spef
 
 VIEW_SCRIPTS = $(addprefix flow/common/,view_lef.tcl view_netlist.tcl view_liberty.tcl view_sdc.tcl)
 
@@ -45,7 +48,7 @@ view_openroad = $(VIEW_OPENROAD) flow/common/$(1) > $(VIEWS)/logs/$(2).log 2>&1 
   if grep '^\[WARNING' $(VIEWS)/logs/$(2).log; then rm -f $@.part; echo "Error: $(2) warned" >&2; exit 1; fi
 
 VIEW_FILES = $(foreach level,$(VIEW_LEVELS),$(addprefix $(VIEWS)/$(level)/$(level), \
-  .gds .lef .v _typ.spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc)))
+  .gds .lef .v $(VIEW_CORNERS:%=_%.spef) $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc)))
 
 .PHONY: views
 views: $(VIEW_FILES)
@@ -63,10 +66,15 @@ $(VIEWS)/$(1)/$(1).gds: build/$(1)/$(ORFS_RESULTS)/6_final.gds build/$(1)/final.
 	@echo "copy $$< to $$@"
 	@cp $$< $$@.part && mv $$@.part $$@
 
-$(VIEWS)/$(1)/$(1)_typ.spef: $(call view_spef,$(1)) build/$(1)/final.odb
+$(call view_parasitics,$(1))/done: build/$(1)/final.odb
 	@mkdir -p $$(@D)
-	@echo "copy $$< to $$@"
-	@cp $$< $$@.part && mv $$@.part $$@
+	signoff run signoff/$(1).toml --only parasitics -D database=build/$(1)/final.odb -j 3 --out $$(@D)
+	@touch $$@
+
+$(VIEWS)/$(1)/$(1)_%.spef: $(call view_parasitics,$(1))/done
+	@mkdir -p $$(@D)
+	@echo "copy sign-off's $$(VIEW_SIGNOFF_CORNER_$$*) SPEF to $$@"
+	@cp $(call view_parasitics,$(1))/parasitics/$$(VIEW_SIGNOFF_CORNER_$$*).spef $$@.part && mv $$@.part $$@
 
 $(VIEWS)/$(1)/$(1).lef: build/$(1)/final.odb $(VIEWS)/stamps/$(1).sum
 	@mkdir -p $$(@D) $(VIEWS)/logs
@@ -80,19 +88,20 @@ $(VIEWS)/$(1)/$(1).v: build/$(1)/final.odb $(VIEWS)/stamps/$(1).sum
 	@VIEW_ODB=$$< VIEW_OUT=$$@.part $$(call view_openroad,view_netlist.tcl,$(1)_netlist)
 	@mv $$@.part $$@
 
-$(VIEWS)/$(1)/$(1)_%.lib: build/$(1)/final.odb $(call view_spef,$(1)) $(VIEWS)/stamps/$(1).sum $($(1)_needs)
+$(VIEWS)/$(1)/$(1)_%.lib: build/$(1)/final.odb $(VIEWS)/$(1)/$(1)_%.spef $(VIEWS)/stamps/$(1).sum $($(1)_needs)
 	@mkdir -p $$(@D) $(VIEWS)/logs
 	@echo "write $$@"
-	@VIEW_LIBS="$$(call $(1)_libs,$$*)" VIEW_ODB=$$< VIEW_SPEF=$(call view_spef,$(1)) VIEW_SDC=$($(1)_model_sdc) \
+	@VIEW_LIBS="$$(call $(1)_libs,$$*)" VIEW_ODB=$$< VIEW_SPEF=$(VIEWS)/$(1)/$(1)_$$*.spef VIEW_SDC=$($(1)_model_sdc) \
 	  VIEW_LIBRARY=$(1)_$$* VIEW_OUT=$$@.part $$(call view_openroad,view_liberty.tcl,$(1)_$$*_lib)
 	@mv $$@.part $$@
 
-$(VIEWS)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc build/$(1)/final.odb $(call view_spef,$(1)) $(VIEWS)/stamps/$(1).sum \
-  $($(1)_needs)
+$(VIEWS)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc build/$(1)/final.odb $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(1),$(corner))) \
+  $(VIEWS)/stamps/$(1).sum $($(1)_needs)
 	@mkdir -p $$(@D) $(VIEWS)/logs
 	@echo "write $$@"
 	@VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LIBS_SLOW="$$(call $(1)_libs,slow)" VIEW_LIBS_TYP="$$(call $(1)_libs,typ)" \
-	  VIEW_LIBS_FAST="$$(call $(1)_libs,fast)" VIEW_ODB=build/$(1)/final.odb VIEW_SPEF=$(call view_spef,$(1)) \
+	  VIEW_LIBS_FAST="$$(call $(1)_libs,fast)" VIEW_ODB=build/$(1)/final.odb VIEW_SPEF_SLOW=$(call view_spef,$(1),slow) \
+	  VIEW_SPEF_TYP=$(call view_spef,$(1),typ) VIEW_SPEF_FAST=$(call view_spef,$(1),fast) \
 	  VIEW_SDC=$$< VIEW_OUT=$$@.part $$(call view_openroad,view_sdc.tcl,$(1)_$$*_sdc)
 	@mv $$@.part $$@
 endef

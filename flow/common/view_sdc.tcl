@@ -7,7 +7,9 @@ foreach corner $::env(VIEW_CORNERS) {
   }
 }
 read_db $::env(VIEW_ODB)
-read_spef $::env(VIEW_SPEF)
+foreach corner $::env(VIEW_CORNERS) {
+  read_spef -corner $corner $::env(VIEW_SPEF_[string toupper $corner])
+}
 
 # at_mean_arrival measures the routed tree only once it is marked as built
 set ::clock_tree_built 1
