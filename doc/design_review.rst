@@ -134,15 +134,15 @@ V4   The chain lengths, the sample latency and the bus plan   low      Updated f
 Results
 -------
 
-On routed run 20 (sign-off's timing, layout and netlist checks, and the
-project's own checks): L1 passes at the pads, with 16 delay cells on the
-pad paths against 363 and every mode's setup and hold met there; L2 gives
-49.9% flat utilization, but 24 SRAM data inputs still exceed their slew
-limit (``signoff/pending``); L3 is answered in :doc:`plan`, "Counter
+On routed run 22 (full sign-off, drc and lvs included, and the project's
+own checks of the routed chip): L1 passes at the pads, with 16 delay cells
+on the pad paths against 363 and every mode's setup and hold met there; L2
+gives 50.0% flat utilization with every SRAM pin within its slew limit
+(``runs/eco_parasitics.rst``); L3 is answered in :doc:`plan`, "Counter
 width"; L4 passes (``scripts/four_state.sh``). V1 passes (``clocks``), V2
 gives the 16 cells and hold met at every corner, V3 passes in capture mode
-(setup +10.41 ns, hold +0.035 ns), and V4 is done in this document set.
-The R and S rows are covered by the bench runs named, all of which pass on
-the RTL (``doc/verification.rst``) and, through sign-off's gate-level run,
-on the routed netlist of run 20; S3 passes on run 20.
+(setup +10.16 ns, hold +0.051 ns at fast), and V4 is done in this document
+set. The R and S rows are covered by the bench runs named, all of which
+pass on the RTL (``doc/verification.rst``) and, through sign-off's
+gate-level run, on the routed netlist of run 22; S3 passes on run 22.
 

@@ -126,3 +126,20 @@ holds the top alone, with the array as a macro. The top's
 Liberty view has no arcs for ``dl_clk``, ``dl_data`` and ``dl_valid``,
 whose registers run on the clock generated at the divider. Time the
 downlink from the netlist, the SPEF and the func SDC instead.
+
+Open items
+----------
+
+Integration must know the following about the delivered block.
+
+* The chip is not signed off. Sign-off's ``routing`` check counts the 48
+  signal ports, whose pins are the kit's bond pads on TopMetal2, as signal
+  wiring above TopMetal1. No routed signal wire is above TopMetal1
+  (``scripts/signal_layers.py``), and every other check of the top's
+  sign-off passes.
+* The package pin numbering in :doc:`pads` is the project's own and must be
+  checked against the previous correlator's pinout before the package
+  drawing is made.
+* The array's power in the chip's figure comes from its own sign-off run
+  with its Liberty view, so it is an estimate.
+* The top's Liberty view leaves out the downlink, as noted above.

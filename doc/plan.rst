@@ -90,7 +90,7 @@ chip        49,178       46,767
 =========== ============ =============
 
 ``synth_cells`` is the flow's synthesized netlist and ``logic_cells`` the
-routed one without buffers, clock tree and filler (top: run 20, array: run
+routed one without buffers, clock tree and filler (top: runs 20 and 22, array: run
 11). ``scripts/count_cells.sh`` maps the whole chip flat with Yosys's
 default ABC script, while the flow synthesizes each level with
 ``ABC_AREA = 1``, whose script maps for delay and gives more and smaller
