@@ -21,7 +21,8 @@ wiring above TopMetal1. That is a fault of the check ('tool:' row in
 `signoff/pending`), and `scripts/signal_layers.py` stands in: no routed
 signal wire is above TopMetal1. Because only SIGNOFF PASS is signed off,
 the chip is not signed off while that row stands. CI (`.ci/run` in a fresh
-clone) passed in 890 s on commit 491ee90.
+clone with an empty HOME) passed in 1,297 s on commit 6192b56, on a machine
+shared with a release run and a DRC run (890 s alone on commit 491ee90).
 
 ## Targets
 
