@@ -1,0 +1,60 @@
+Release 1.0
+===========
+
+Release 1.0 is ``make signoff SIGNOFF_FLAGS=--release`` on commit c39a10d,
+in a clone of the repository whose ``build`` folder was a new, empty cache
+folder.
+
+The clone was first made at commit 2556d0e, and ``make gds`` built both
+levels from nothing. The checkout moved to commit 62c5b16 (the ECO's shift
+session) while the top was being synthesized, and to commit c39a10d (bench,
+documents, pending list and recorded figures) before ``make signoff``.
+Because the ECO's stamp had been hashed at commit 2556d0e, ``make signoff``
+ran the ECO, the final stage and the GDS of the top again, and then
+sign-off at both levels and the own checks. Every database that the two
+passes of the ECO wrote is byte-identical to the development build of run
+22:
+
+========================== ============ ==========================
+database                   md5          same as run 22
+========================== ============ ==========================
+array, final               bbee2d54     yes (and run 11)
+top, routed                bbc67204     yes
+top, after the ECO         c8261033     yes
+top, final                 c8261033     yes
+========================== ============ ==========================
+
+Verdicts
+--------
+
+``corr_array``::
+
+  SIGNOFF PASS corr_array: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+``frieze_corr``: every check passes except ``routing``, which a release
+does not excuse by the pending list::
+
+  FAIL  routing      5 of 6 items passed, 1665 s
+          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
+
+and the run ends::
+
+  SIGNOFF FAIL frieze_corr (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, faults
+  figures: ... synth_cells=29470 ... power_mw=82.03 period_ns=8.68 setup_slack_ns=0.40963 hold_slack_ns=0.051362
+
+The ``routing`` item counts the 48 signal ports, whose pins are the kit's
+bond pads on TopMetal2. It stays in ``signoff/pending`` as a 'tool:' row,
+and ``scripts/signal_layers.py`` stands in for it. Every figure equals the
+recorded one of run 22 but the power, 82.03 mW against 82.08 mW, since the
+workload of this bench adds uplink traffic.
+
+The own checks of the routed chip all pass in the same run: scan shift
+through the four chains (2,373 to 2,375 cycles), four-state reset,
+floorplan and flat utilization (50.0%), flat timing with clock arrivals and
+bus latencies, and signal layers of both levels. ``make`` exits with an
+error because the top's sign-off fails on that one item.
+
+The release is therefore not signed off. Not run in this release: the
+kit's extra DRC rules, which a release of this size leaves out. They run on
+run 22's GDS in ``make drc-extra``, whose result was not in when this
+record was written.

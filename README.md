@@ -20,7 +20,10 @@ signal ports, whose pins are the kit's bond pads on TopMetal2, as signal
 wiring above TopMetal1. That is a fault of the check ('tool:' row in
 `signoff/pending`), and `scripts/signal_layers.py` stands in: no routed
 signal wire is above TopMetal1. Because only SIGNOFF PASS is signed off,
-the chip is not signed off while that row stands. CI (`.ci/run` in a fresh
+the chip is not signed off while that row stands. Release 1.0 is commit
+c39a10d: `make signoff SIGNOFF_FLAGS=--release` in a clean clone gave
+SIGNOFF PASS for `corr_array`, and for the top every check but that
+`routing` item, with every own check passing (`runs/release.rst`). CI (`.ci/run` in a fresh
 clone with an empty HOME) passed in 1,297 s on commit 6192b56, on a machine
 shared with a release run and a DRC run (890 s alone on commit 491ee90).
 
