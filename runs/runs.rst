@@ -150,8 +150,12 @@ every electrical limit, and missed one shift hold path at the fast corner
 by 0.120 ns. Run 22 closed it with one more delay cell at that chain head.
 Its full sign-off passes every check but the ``routing`` tool row, and its
 rows are sign-off's, drc and lvs included.
+Release 1.0 (``release.rst``) rebuilt both levels from a clean clone to
+the same databases byte for byte and ran ``make signoff`` with
+``--release`` on commit c39a10d: the array passes, and the top fails only
+that ``routing`` item.
 
-Records: ``eco_parasitics.rst`` (runs 21 and 22), ``receiver_capture.rst`` (runs 19 and 20), ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
+Records: ``release.rst`` (release 1.0), ``eco_parasitics.rst`` (runs 21 and 22), ``receiver_capture.rst`` (runs 19 and 20), ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
 (run 5), ``floorplan_check.rst`` (run 7), ``array_route.rst`` (run 8),
 ``top_clock_tree.rst`` (runs 9 and 10), ``imaging_pipeline.rst`` (runs 10 and 12),
 ``top_signoff_first.rst`` (runs 12 and 14), ``top_run18.rst`` (runs 16 and 18),
