@@ -56,11 +56,11 @@ error because the top's sign-off fails on that one item.
 
 The release is therefore not signed off. Not run in this release: the
 kit's extra DRC rules, which a release of this size leaves out. They run on
-run 22's GDS in ``make drc-extra`` (started 17:05 UTC with 4 threads). At
-20:05 UTC four of its six rule groups had finished with no marker (extra1,
-extra2, extra3 and extra5), and the main rules, run again there, gave only
+run 22's GDS in ``make drc-extra`` (started 17:05 UTC with 4 threads).
+Five of its six rule groups finished with no marker: extra1, extra2,
+extra3 and extra5 by 17:57 UTC, and extra4 (the latch-up rules ``LU.c``
+and ``LU.c1``) at 20:43 UTC. The main rules, run again there, gave only
 the 875 ``Pad.fR`` markers of the kit's bond pads against their I/O cells,
-which sign-off notes and does not count. Two groups were still running
-after 2 h 50 min: extra0 (179 rules, the well and front-end rules from
-``NW.a`` on) and extra4 (the latch-up rules ``LU.c`` and ``LU.c1``). Their
-result is not recorded.
+which sign-off notes and does not count. The last group, extra0 (179
+rules, the well and front-end rules from ``NW.a`` on), was still running
+after 3 h 38 min, so its result and the run's verdict are not recorded.

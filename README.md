@@ -82,9 +82,9 @@ the hand-off views (`make views`) and the bus plan (`doc/bus_plan.rst`).
 Open, in `signoff/pending`: the `routing` check's count of the bond pads
 (a 'tool:' row; `scripts/signal_layers.py` stands in). The kit's extra DRC
 rules on the top run on their own (`make drc-extra`), because a release of
-a die this size leaves them out. On run 22's GDS four of their six rule
-groups finished with no marker; the well and front-end group and the
-latch-up group had not finished after 2 h 50 min, so their result is open
+a die this size leaves them out. On run 22's GDS five of their six rule
+groups, the latch-up rules included, finished with no marker; the well and
+front-end group had not finished after 3 h 38 min, so its result is open
 (`runs/release.rst`).
 
 ## Use
