@@ -231,18 +231,25 @@ bond: build/frieze_corr/final.odb scripts/bond_diagram.py
 SIGNOFF_CI = build/signoff_ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: check check-model check-bench check-placed check-floorplan check-four-state signoff
+.PHONY: check check-flow check-model check-bench check-placed check-floorplan check-four-state signoff
 # the top is placed on views of the placed array, as CI does; a later plain make rebuilds it on the
 # routed array's views
 check:
-	$(MAKE) check-model check-bench check-placed check-floorplan check-four-state ARRAY_VIEW_STAGE=placed
+	$(MAKE) -j 2 --output-sync=target check-bench check-flow ARRAY_VIEW_STAGE=placed
+
+# The bench and its mutants run beside the flow, on threads of their own. The flow's make is kept
+# serial, because ORFS takes its do- targets in the order given.
+BENCH_CORES ?= 6
+
+check-flow:
+	$(MAKE) -j 1 check-model check-placed check-floorplan check-four-state
 
 check-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 check-bench:
 	signoff run signoff/corr_array.toml --only lock,design --out $(SIGNOFF_CI)/corr_array_design
-	signoff run signoff/frieze_corr.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/frieze_corr_bench
+	signoff run signoff/frieze_corr.toml --only lock,design,bench,mutants -j $(BENCH_CORES) --out $(SIGNOFF_CI)/frieze_corr_bench
 
 check-placed: place
 	signoff run signoff/corr_array.toml --early build/corr_array/placed.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/corr_array_early

@@ -1442,6 +1442,8 @@ module frieze_tb;
     end
   end
 
+  bit test_chosen;
+
   `include "frieze_tests.svh"
 
   initial begin
@@ -1465,21 +1467,35 @@ module frieze_tb;
     clocks_on = 1'b1;
     $display("test %s, seed %0d, core_clk %0.3f ns, rx_clk %0.3f ns, ul_clk %0.3f ns",
              test_name, seed, core_period, rx_period, ul_period);
-    case (test_name)
-      "workload": test_workload();
-      "snapshot": test_snapshot();
-      "reset": test_reset();
-      "restart": test_restart();
-      "rxstop": test_rx_stop();
-      "uplink": test_uplink();
-      "config": test_config();
-      "schedule": test_schedule();
-      "resetcycles": test_reset_cycles();
-      "domains": test_domains();
-      "randomreset": test_random_reset();
-      default: fail("test_name", $sformatf("unknown test %s", test_name));
-    endcase
-    finish_bench();
+    if (!(test_name inside {"workload", "snapshot", "reset", "restart", "rxstop", "uplink", "config",
+                            "schedule", "resetcycles", "domains", "randomreset"})) begin
+      fail("test_name", $sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
+    test_chosen = 1'b1;
   end
+
+  // one process a test, so that Verilator gives each its own routine: inlined into one process the
+  // tests make a routine that takes the C++ compiler ten minutes
+  `define BENCH_TEST(NAME, TASK) \
+    initial begin \
+      wait (test_chosen); \
+      if (test_name == NAME) begin \
+        TASK(); \
+        finish_bench(); \
+      end \
+    end
+
+  `BENCH_TEST("workload", test_workload)
+  `BENCH_TEST("snapshot", test_snapshot)
+  `BENCH_TEST("reset", test_reset)
+  `BENCH_TEST("restart", test_restart)
+  `BENCH_TEST("rxstop", test_rx_stop)
+  `BENCH_TEST("uplink", test_uplink)
+  `BENCH_TEST("config", test_config)
+  `BENCH_TEST("schedule", test_schedule)
+  `BENCH_TEST("resetcycles", test_reset_cycles)
+  `BENCH_TEST("domains", test_domains)
+  `BENCH_TEST("randomreset", test_random_reset)
 
 endmodule
