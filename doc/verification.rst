@@ -10,7 +10,10 @@ the first difference. A run passes when its last line is ``BENCH PASS``.
 Sign-off's bench check builds the testbench with Verilator and runs each
 entry of ``bench.plusargs`` in ``design.json`` with ``+period_ns=8.68``.
 Runs that draw random values take ``+seed=``, which the testbench prints
-on its first line.
+on its first line. Each test runs in an initial block of its own, which
+waits until the plusargs have been read. Verilator then builds one routine
+for each test, and its C++ compiles in about 1.5 minutes, against 10 when
+all tests were inlined into one process.
 
 Bench runs
 ----------

@@ -24,8 +24,9 @@ the chip is not signed off while that row stands. Release 1.0 is commit
 c39a10d: `make signoff SIGNOFF_FLAGS=--release` in a clean clone gave
 SIGNOFF PASS for `corr_array`, and for the top every check but that
 `routing` item, with every own check passing (`runs/release.rst`). CI (`.ci/run` in a fresh
-clone with an empty HOME) passed in 1,297 s on commit 6192b56, on a machine
-shared with a release run and a DRC run (890 s alone on commit 491ee90).
+clone with an empty HOME) passed in 1,186 s on commit c168814, on a machine
+shared with an 8-thread build of the flow. It runs the bench and mutants
+(7 min there) beside the flow through placement.
 
 ## Targets
 
