@@ -506,7 +506,9 @@ in ``rx_clk`` periods. It is the same for every element, and is at most 5.
 
 A snapshot stays armed while the sample path is idle, and holds back the
 other frames until it is taken. A second arm while one is armed has no
-effect. Reset and restart clear it.
+effect. Reset and restart clear it. Once captured, the snapshot is a queued
+frame, so a restart decoded after the capture lets it be sent, while a
+reset drops it.
 
 Shared resources
 ----------------

@@ -273,6 +273,20 @@ one change, and run as below. Each change makes the named check fail.
      - ``snapshot``, ``restart``, ``config``, ``schedule``, both ``workload`` runs, ``randomreset``
      - ``status_integrations`` (``snapshot``), ``visibility_integration_number`` (the others)
 
+Bench faults
+------------
+
+In the full sign-off of commit 222fbc2, the coverage build of
+``randomreset +seed=5`` armed a snapshot from random traffic, and the chip
+captured it at 507.081 us and launched the frame at 507.133 us. The model
+took a restart command at 507.223 us, cleared the arm and failed the frame
+(``snapshot_frame_requested``), although a restart lets a queued frame be
+sent. The model now accepts a snapshot captured before the restart that
+cleared its arm, or up to 1 us after it (the link latency), and checks its
+content as any other. The same build then passes that run, with that frame
+checked. The plain build of the run draws other values and never met the
+case.
+
 Not covered
 -----------
 

@@ -64,3 +64,59 @@ the 875 ``Pad.fR`` markers of the kit's bond pads against their I/O cells,
 which sign-off notes and does not count. The last group, extra0 (179
 rules, the well and front-end rules from ``NW.a`` on), was still running
 after 3 h 38 min, so its result and the run's verdict are not recorded.
+
+Rebuild on a new machine
+------------------------
+
+The machine was replaced before commit 222fbc2, and its cache folder was
+empty. ``make gds`` with 8 threads built both levels from nothing in 3 h
+4 min (21:29 to 00:33 UTC, on commit a97e792, whose flow inputs equal those
+of 222fbc2). Every database is again byte-identical to run 22:
+
+========================== ============ ==========================
+database                   md5          same as run 22
+========================== ============ ==========================
+array, final               bbee2d54     yes
+top, routed                bbc67204     yes
+top, after the ECO         c8261033     yes
+top, final                 c8261033     yes
+========================== ============ ==========================
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran on commit 222fbc2 in the
+same checkout. That commit changes the testbench from release 1.0 (each
+test in a process of its own, so that its C++ compiles in 1.5 minutes), so
+the ``snapshot`` and ``randomreset`` runs draw other random values.
+
+``corr_array``::
+
+  SIGNOFF PASS corr_array: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+``frieze_corr``::
+
+  FAIL  routing      5 of 6 items passed, 1327 s
+          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
+  ERROR coverage     1 of 2 items passed, 418 s
+          error run: run test=randomreset,seed=5,verilator+rand+reset+2 of frieze_tb does not pass:
+          BENCH FAIL: 1 failed checks, first snapshot_frame_requested
+  SIGNOFF FAIL frieze_corr (not signed off): 29 passed; failed: coverage, routing; not applicable: frozen, rebuilt, faults
+
+Every figure but the bench's sample latency (4.24 against 4.22 rx cycles,
+from the new draw) equals release 1.0's: setup +0.410 ns, hold +0.051 ns,
+power 82.03 mW, IR drop 0.50%, clock slew 134 ps, port skew 0.944 ns. The
+``routing`` item is the 'tool:' row, tried again here with the same result.
+The own checks of the routed chip all pass.
+
+The coverage build, whose instrumented code orders the simulator's
+processes differently, met a case that no earlier run had drawn. A snapshot
+armed by random traffic was captured at 507.081 us and its frame launched
+at 507.133 us. The testbench's model took a restart command at 507.223 us
+and cleared the arm, so it failed the frame although a restart lets a
+queued frame be sent. The fault was in the model, and the RTL follows the
+specification. The fix and the rerun of the functional checks are in
+``doc/verification.rst`` ("Bench faults") and below.
+
+With the model fixed (commit below), ``signoff run --only
+lock,design,bench,coverage,gatesim,mutants`` on the same databases passes
+every one of those checks (bench 17 of 17, coverage, gatesim 24 of 24,
+mutants 26 of 30 and 16 of 20 with the same survivors). The layout checks
+do not read the testbench, so their results above stand for it.

@@ -402,6 +402,7 @@ module frieze_tb;
 
   table_history tables [256 + 4096];
   bit snapshot_armed = 1'b0;
+  real snapshot_cleared = -1.0;
   real arm_time = 0.0;
   bit status_waiting = 1'b0;
   real status_request_time = 0.0;
@@ -769,6 +770,8 @@ module frieze_tb;
 
   function automatic void path_restart();
     restarts++;
+    if (snapshot_armed)
+      snapshot_cleared = $realtime;
     snapshot_armed = 1'b0;
     if (path_state == PATH_OFF)
       return;
@@ -936,6 +939,7 @@ module frieze_tb;
     image_queue.delete();
     completed_edges.delete();
     snapshot_armed = 1'b0;
+    snapshot_cleared = -1.0;
     status_waiting = 1'b0;
     if (frame_bytes.size() > 0)
       frame_end_log.push_back($realtime);
@@ -1356,15 +1360,19 @@ module frieze_tb;
     int edge_number;
     logic [31:0] word;
     logic [7:0] flags;
-    if (!snapshot_armed) begin
+    delay = frame_field(6, 1);
+    capture = frame_launch - delay * core_period;
+
+    // A restart clears the arm, but a snapshot that the chip captured before it decoded the command
+    // is a queued frame, which a restart lets through.
+    if (!snapshot_armed && !(snapshot_cleared >= 0.0 && capture < snapshot_cleared + LINK_LATENCY)) begin
       fail("snapshot_frame_requested", "snapshot frame without an armed snapshot");
       return;
     end
     snapshot_armed = 1'b0;
+    snapshot_cleared = -1.0;
     snapshots_taken++;
     frames_released = $realtime;
-    delay = frame_field(6, 1);
-    capture = frame_launch - delay * core_period;
     if (first_snapshot_delay < 0)
       first_snapshot_delay = delay;
     check(delay >= first_snapshot_delay - 1 && delay <= first_snapshot_delay + 1, "snapshot_delay_fixed",
