@@ -35,9 +35,10 @@ row register (18) and        each row                 ``core_clk``    1 core cyc
 control station
 ============================ ======================== =============== ===========================
 
-Measured pad to counter: 4.22 rx cycles in the snapshot run, on the RTL and
-on the routed netlist of run 22 (bound 5, equal for all elements by
-construction).
+Measured pad to counter: 4.24 rx cycles at most in the snapshot run, and
+4.00 to 4.33 over the 78 snapshots of all bench runs, on the RTL and on the
+routed netlist of run 22 (bench of commit 63d85c8; bound 5, equal for all
+elements by construction).
 
 ================================ ============ ============ ========================================
 segment, run 22                  delay (ns)   slack (ns)   routed wire (mm), Metal2/3/4/5/TopMetal1

@@ -120,3 +120,12 @@ lock,design,bench,coverage,gatesim,mutants`` on the same databases passes
 every one of those checks (bench 17 of 17, coverage, gatesim 24 of 24,
 mutants 26 of 30 and 16 of 20 with the same survivors). The layout checks
 do not read the testbench, so their results above stand for it.
+
+Extra DRC rules
+---------------
+
+``make drc-extra`` (4 threads) started at 00:33 UTC on the rebuilt GDS,
+beside the sign-off runs. By 02:20 UTC the groups extra1, extra2, extra3
+and extra5 had finished and the well and front-end group extra0 (from
+00:49) and the latch-up group extra4 were still running. The run's verdict
+is recorded here when it ends.

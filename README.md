@@ -23,7 +23,12 @@ signal wire is above TopMetal1. Because only SIGNOFF PASS is signed off,
 the chip is not signed off while that row stands. Release 1.0 is commit
 c39a10d: `make signoff SIGNOFF_FLAGS=--release` in a clean clone gave
 SIGNOFF PASS for `corr_array`, and for the top every check but that
-`routing` item, with every own check passing (`runs/release.rst`). CI (`.ci/run` in a fresh
+`routing` item, with every own check passing (`runs/release.rst`). On a
+new machine, `make gds` rebuilt both levels from nothing to the same
+databases byte for byte, and a full sign-off there found a fault in the
+testbench's model (a snapshot sent across a restart), now fixed, with the
+functional checks passing again on the same databases
+(`runs/release.rst`, "Rebuild on a new machine"). CI (`.ci/run` in a fresh
 clone with an empty HOME) passed in 1,186 s on commit c168814, on a machine
 shared with an 8-thread build of the flow. It runs the bench and mutants
 (7 min there) beside the flow through placement.
@@ -34,8 +39,8 @@ Slow corner (1.08 V, 125 C, 5% OCV, sign-off's extraction at 1.12 times
 the rules' capacitance) unless named otherwise. "Sign-off" is a
 `signoff run` on the named run's database. Run 22 is the RTL of commit
 52b4397 with the flow of commit 62c5b16 (`runs/eco_parasitics.rst`); its
-sign-off ran the bench of that commit, and the bench of commit 38431a8
-adds the mutant tests.
+sign-off ran the bench of that commit. The bench figures are from the
+bench of commit 63d85c8, run by sign-off on run 22's databases.
 
 | target | specification | measured | where | commit |
 |---|---|---|---|---|
@@ -47,10 +52,10 @@ adds the mutant tests.
 | receiver pad paths | no hold delay cell (plan) | 16 delay cells, one on each I bit for the pad's slow fall arc (run 18: 363) | `scripts/pad_path_cells.tcl`, run 22 | 62c5b16 |
 | clock slew | 150 ps at typical | 134 ps | run 22, sign-off `clocks` | 62c5b16 |
 | electrical | Liberty's and the SDC's limits | pass at every corner and mode | run 22, sign-off `electrical` | 62c5b16 |
-| sample latency | at most 5 rx cycles, equal for all elements | 4.22 rx cycles, RTL and routed netlist | bench `test=snapshot`, sign-off gatesim, run 22 | 62c5b16 |
+| sample latency | at most 5 rx cycles, equal for all elements | 4.24 rx cycles (snapshot run), 4.00 to 4.33 over all 78 snapshots, RTL and routed netlist | bench `test=snapshot`, sign-off gatesim, run 22 | 63d85c8 |
 | readout latency | at most 8 core cycles | 7, RTL and routed netlist | bench `test=workload`, sign-off gatesim, run 22 | 62c5b16 |
-| readout time | at most 300 core cycles | 295 | bench `test=workload` | 38431a8 |
-| image time | 8,192 core cycles | 8,192 | bench `test=workload` | 38431a8 |
+| readout time | at most 300 core cycles | 295 | bench `test=workload` | 63d85c8 |
+| image time | 8,192 core cycles | 8,192 | bench `test=workload` | 63d85c8 |
 | utilization | 50%, flat | 50.0% (cells 0.649 + 0.507 mm2, SRAM 1.601 mm2, core 5.519 mm2) | `scripts/check_floorplan.py`, run 22 | 62c5b16 |
 | outline | die 3,380 by 2,800 um | 9.464 mm2 | sign-off, run 22 | 62c5b16 |
 | cells | about 31,000 (limits 34,000 top) | 29,470 top and 19,708 array at synthesis; 27,449 logic cells at the top | sign-off `size` | 62c5b16 |
@@ -59,9 +64,9 @@ adds the mutant tests.
 | layers | signals Metal1 to TopMetal1, TopMetal2 power only | no routed signal wire above TopMetal1 (top) or Metal5 (array); sign-off's `routing` counts the bond pads (tool row) | `scripts/signal_layers.py`, run 22 | 62c5b16 |
 | scan | four chains, full scan, clock gating | four chains of 2,373 to 2,375 cycles through the array, shifted on the routed netlists | `scripts/scan_shift.sh`, run 22 | 62c5b16 |
 | four-state reset | no control output unknown after reset | pass on the routed netlists | `scripts/four_state.sh`, run 22 | 62c5b16 |
-| bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL and, from random starts, on the routed netlists (`doc/verification.rst`) | sign-off `bench`, `gatesim` | 38431a8 |
-| mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20; array pass | sign-off `mutants` | 38431a8 |
-| coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 38431a8 |
+| bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL and, from random starts, on the routed netlists (`doc/verification.rst`) | sign-off `bench`, `gatesim` | 63d85c8 |
+| mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20; array pass | sign-off `mutants` | 63d85c8 |
+| coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
 | GDS | seal ring and fill, no DRC or LVS error | drc (main rules and density) and lvs pass at both levels | sign-off `drc`, `lvs`, run 22 | 62c5b16 |
 
 ## Closed and open
@@ -86,7 +91,8 @@ rules on the top run on their own (`make drc-extra`), because a release of
 a die this size leaves them out. On run 22's GDS five of their six rule
 groups, the latch-up rules included, finished with no marker; the well and
 front-end group had not finished after 3 h 38 min, so its result is open
-(`runs/release.rst`).
+(`runs/release.rst`). The rebuilt GDS, streamed from the same final
+database, is being checked again (`runs/release.rst`, "Extra DRC rules").
 
 ## Use
 
