@@ -153,7 +153,9 @@ rows are sign-off's, drc and lvs included.
 Release 1.0 (``release.rst``) rebuilt both levels from a clean clone to
 the same databases byte for byte and ran ``make signoff`` with
 ``--release`` on commit c39a10d: the array passes, and the top fails only
-that ``routing`` item.
+that ``routing`` item. On a new machine, ``make gds`` rebuilt both levels
+from nothing to run 22's databases again, byte for byte
+(``release.rst``, "Rebuild on a new machine").
 
 Records: ``release.rst`` (release 1.0), ``eco_parasitics.rst`` (runs 21 and 22), ``receiver_capture.rst`` (runs 19 and 20), ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
 (run 5), ``floorplan_check.rst`` (run 7), ``array_route.rst`` (run 8),
