@@ -121,6 +121,33 @@ every one of those checks (bench 17 of 17, coverage, gatesim 24 of 24,
 mutants 26 of 30 and 16 of 20 with the same survivors). The layout checks
 do not read the testbench, so their results above stand for it.
 
+Release 1.1
+-----------
+
+Release 1.1 is ``make signoff SIGNOFF_FLAGS=--release`` on commit 63d85c8
+(the testbench with the model fixed), in the rebuilt checkout above,
+02:13 to 03:41 UTC. No stage of the flow was redone, so the databases are
+those of the table above.
+
+``corr_array``::
+
+  SIGNOFF PASS corr_array: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+``frieze_corr``::
+
+  FAIL  routing      5 of 6 items passed, 1097 s
+          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
+  SIGNOFF FAIL frieze_corr (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, faults
+  figures: ... synth_cells=29470 ... power_mw=82.03 period_ns=8.68 setup_slack_ns=0.40963 hold_slack_ns=0.051362
+
+Coverage, bench, gatesim and mutants pass at the top, and every figure
+equals release 1.0's but the bench's sample latency (4.24 rx cycles). The
+own checks of the routed chip all pass: scan shift (2,373 to 2,375
+cycles), four-state reset, floorplan and flat utilization (50.0%), flat
+timing, clock arrivals and bus latencies, and signal layers of both
+levels. As in release 1.0 the chip is not signed off, because of the
+``routing`` tool row alone.
+
 Extra DRC rules
 ---------------
 

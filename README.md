@@ -28,7 +28,10 @@ new machine, `make gds` rebuilt both levels from nothing to the same
 databases byte for byte, and a full sign-off there found a fault in the
 testbench's model (a snapshot sent across a restart), now fixed, with the
 functional checks passing again on the same databases
-(`runs/release.rst`, "Rebuild on a new machine"). CI (`.ci/run` in a fresh
+(`runs/release.rst`, "Rebuild on a new machine"). Release 1.1 is commit
+63d85c8, with that fix: its `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS for `corr_array` and, for the top, every check but the same
+`routing` item, with every own check passing. CI (`.ci/run` in a fresh
 clone with an empty HOME) passed in 1,186 s on commit c168814, on a machine
 shared with an 8-thread build of the flow. It runs the bench and mutants
 (7 min there) beside the flow through placement.
