@@ -148,6 +148,10 @@ timing, clock arrivals and bus latencies, and signal layers of both
 levels. As in release 1.0 the chip is not signed off, because of the
 ``routing`` tool row alone.
 
+``make views`` then wrote the hand-off views of both levels from these
+databases in 13 minutes (4 threads): GDS, LEF, netlist, Liberty and SPEF
+at each corner, and SDC for each mode, 12 files a level.
+
 Extra DRC rules
 ---------------
 
