@@ -95,7 +95,9 @@ a die this size leaves them out. On run 22's GDS five of their six rule
 groups, the latch-up rules included, finished with no marker; the well and
 front-end group had not finished after 3 h 38 min, so its result is open
 (`runs/release.rst`). The rebuilt GDS, streamed from the same final
-database, is being checked again (`runs/release.rst`, "Extra DRC rules").
+database, was checked again: the same groups finished with no marker, and
+the well and front-end group was again unfinished after 3 h 46 min
+(`runs/release.rst`, "Extra DRC rules"). Its result stays open.
 
 ## Use
 
