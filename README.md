@@ -95,9 +95,10 @@ a die this size leaves them out. On run 22's GDS five of their six rule
 groups, the latch-up rules included, finished with no marker; the well and
 front-end group had not finished after 3 h 38 min, so its result is open
 (`runs/release.rst`). The rebuilt GDS, streamed from the same final
-database, was checked again: the same groups finished with no marker, and
-the well and front-end group was again unfinished after 3 h 46 min
-(`runs/release.rst`, "Extra DRC rules"). Its result stays open.
+database, was checked again: four groups finished again with no marker,
+and the latch-up group and the well and front-end group were unfinished
+after 3 h 46 min, when the session ended (`runs/release.rst`, "Extra DRC
+rules"). The well and front-end group's result stays open.
 
 ## Use
 
