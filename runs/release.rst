@@ -162,7 +162,6 @@ and back runs but for the 875 ``Pad.fR`` markers (505 on Metal2, 68 on
 each of Metal3 to TopMetal1, 98 on TopMetal2) that sign-off notes and does
 not count, and the density rules. The well and front-end group extra0 and
 the latch-up group extra4, both started at 00:49 UTC, were still running
-at 04:35 UTC, when this record was written, and the session's end stops
-them. Their result on this GDS, and the run's verdict, are not recorded.
+at 04:35 UTC, when the run was stopped. Their result on this GDS, and the run's verdict, are not recorded.
 Together with the earlier run, every group but extra0 has finished with no
 marker (extra4 on run 22's GDS, streamed from the same final database).

@@ -97,7 +97,7 @@ front-end group had not finished after 3 h 38 min, so its result is open
 (`runs/release.rst`). The rebuilt GDS, streamed from the same final
 database, was checked again: four groups finished again with no marker,
 and the latch-up group and the well and front-end group were unfinished
-after 3 h 46 min, when the session ended (`runs/release.rst`, "Extra DRC
+after 3 h 46 min, when the run was stopped (`runs/release.rst`, "Extra DRC
 rules"). The well and front-end group's result stays open.
 
 ## Use
