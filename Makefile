@@ -206,6 +206,7 @@ $(CORR_ARRAY_VIEWS) &: build/corr_array/stamps/views.sum build/corr_array/$(ARRA
 	done
 	mkdir -p build/corr_array/views
 	cp $(CORR_ARRAY_RESULTS)/corr_array.lef $(CORR_ARRAY_RESULTS)/corr_array_*.lib build/corr_array/views/
+	python3 scripts/check_view_corners.py $(filter %_slow.lib,$@) $(filter %_typ.lib,$@) $(filter %_fast.lib,$@)
 
 clean:
 	rm -rf build/corr_array build/frieze_corr
@@ -245,7 +246,7 @@ check-flow:
 	$(MAKE) -j 1 check-model check-placed check-floorplan check-four-state
 
 check-model:
-	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_view_corners.py
 
 check-bench:
 	signoff run signoff/corr_array.toml --only lock,design --out $(SIGNOFF_CI)/corr_array_design
@@ -275,6 +276,8 @@ check-routed: final
 	openroad -python -exit scripts/check_floorplan.py build/frieze_corr/final.odb build/corr_array/final.odb \
 	  flow/frieze_corr/config.mk flow/corr_array/config.mk
 	scripts/flat_timing.sh
+	python3 scripts/check_view_corners.py $(filter %_slow.lib,$(CORR_ARRAY_VIEWS)) \
+	  $(filter %_typ.lib,$(CORR_ARRAY_VIEWS)) $(filter %_fast.lib,$(CORR_ARRAY_VIEWS))
 	openroad -python -exit scripts/signal_layers.py build/frieze_corr/final.odb TopMetal1
 	openroad -python -exit scripts/signal_layers.py build/corr_array/final.odb Metal5
 
@@ -300,3 +303,11 @@ drc-extra: gds
 
 # hand-off views of both levels
 -include flow/views.mk
+
+# each level's Liberty views hold their own corner's delays (scripts/check_view_corners.py)
+.PHONY: check-views
+check-views: views
+	for level in $(VIEW_LEVELS); do \
+	  python3 scripts/check_view_corners.py $(VIEWS)/$$level/$${level}_slow.lib $(VIEWS)/$$level/$${level}_typ.lib \
+	    $(VIEWS)/$$level/$${level}_fast.lib || exit 1; \
+	done

@@ -121,7 +121,15 @@ view                               contents
 
 The kit's extraction rules hold one model, which sign-off scales by corner
 (wire capacitance 1.12 times typical at slow, 0.88 times at fast), and each
-corner's Liberty view is timed with that corner's SPEF. The top's SPEF
+corner's Liberty view is timed with that corner's SPEF. With several corners
+loaded in one session, ``write_timing_model`` would give the fast view the
+slow corner's delays and hide hold misses at the level above, so each view
+is written alone, and ``make check-views`` holds the three views of each
+level to it (``scripts/check_view_corners.py``: each view's nominal voltage
+and temperature are its corner's, and every delay and transition value is
+strictly ordered fast < typ < slow). The array's views that the top's flow
+reads are checked the same way when they are written, and again by
+``make signoff``. The top's SPEF
 holds the top alone, with the array as a macro. The top's
 Liberty view has no arcs for ``dl_clk``, ``dl_data`` and ``dl_valid``,
 whose registers run on the clock generated at the divider. Time the

@@ -116,6 +116,7 @@ SG13G2 kit at `$PDK_ROOT`.
 | `make drc-extra` | the kit's extra DRC rules on the top's GDS |
 | `make pictures` | placed and routed layout pictures in `runs/` |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC by mode (`doc/integration.rst`, "Views") |
+| `make check-views` | the views, then a check that each level's Liberty views hold their own corner's delays |
 | `make bond` | pad table and bond diagram in `doc/` from the routed top |
 
 Results go to `build/`, which is best made a link to a cache folder. A
