@@ -8,7 +8,7 @@ FINGERPRINT = flow/common/fingerprint.sh
 ORFS_RESULTS = results/base
 
 # ORFS for one level, with every result under build/LEVEL/{results,logs,reports,objects}/base
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
   RESULTS_DIR=$(CURDIR)/build/$(1)/results/base LOG_DIR=$(CURDIR)/build/$(1)/logs/base \
   REPORTS_DIR=$(CURDIR)/build/$(1)/reports/base OBJECTS_DIR=$(CURDIR)/build/$(1)/objects/base \
@@ -232,18 +232,21 @@ bond: build/frieze_corr/final.odb scripts/bond_diagram.py
 SIGNOFF_CI = build/signoff_ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: check check-flow check-model check-bench check-placed check-floorplan check-four-state signoff
+.PHONY: check check-flow check-model check-bench check-placed check-placed-array check-placed-top check-floorplan \
+  check-four-state signoff
 # the top is placed on views of the placed array, as CI does; a later plain make rebuilds it on the
 # routed array's views
 check:
 	$(MAKE) -j 2 --output-sync=target check-bench check-flow ARRAY_VIEW_STAGE=placed
 
-# The bench and its mutants run beside the flow, on threads of their own. The flow's make is kept
-# serial, because ORFS takes its do- targets in the order given.
+# The bench and its mutants run beside the flow, on threads of their own. Each ORFS call is serial
+# (-j 1 in its macro), because ORFS takes its do- targets in the order given; the checks of the
+# array, the model tests and the four-state check run beside the top's flow. The flow's metrics
+# reports, which no check reads, are skipped here; the databases are the same without them.
 BENCH_CORES ?= 6
 
 check-flow:
-	$(MAKE) -j 1 check-model check-placed check-floorplan check-four-state
+	$(MAKE) -j 3 --output-sync=target check-model check-four-state check-placed check-floorplan SKIP_REPORT_METRICS=1
 
 check-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_view_corners.py
@@ -252,10 +255,15 @@ check-bench:
 	signoff run signoff/corr_array.toml --only lock,design --out $(SIGNOFF_CI)/corr_array_design
 	signoff run signoff/frieze_corr.toml --only lock,design,bench,mutants -j $(BENCH_CORES) --out $(SIGNOFF_CI)/frieze_corr_bench
 
-check-placed: place
-	signoff run signoff/corr_array.toml --early build/corr_array/placed.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/corr_array_early
-	signoff run signoff/frieze_corr.toml --early build/frieze_corr/placed.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/frieze_corr_early
+check-placed: check-placed-array check-placed-top
+
+# the array's checks run while the top is synthesised and placed, on fewer threads
+check-placed-array: build/corr_array/placed.odb
+	signoff run signoff/corr_array.toml --early build/corr_array/placed.odb -j 4 --out $(SIGNOFF_CI)/corr_array_early
 	signoff run signoff/corr_array.toml --only macros,grid -D database=build/corr_array/placed.odb --out $(SIGNOFF_CI)/corr_array_placed
+
+check-placed-top: build/frieze_corr/placed.odb
+	signoff run signoff/frieze_corr.toml --early build/frieze_corr/placed.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/frieze_corr_early
 	signoff run signoff/frieze_corr.toml --only macros,grid -D database=build/frieze_corr/placed.odb --out $(SIGNOFF_CI)/frieze_corr_placed
 
 check-floorplan: place
