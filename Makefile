@@ -206,7 +206,8 @@ $(CORR_ARRAY_VIEWS) &: build/corr_array/stamps/views.sum build/corr_array/$(ARRA
 	done
 	mkdir -p build/corr_array/views
 	cp $(CORR_ARRAY_RESULTS)/corr_array.lef $(CORR_ARRAY_RESULTS)/corr_array_*.lib build/corr_array/views/
-	python3 scripts/check_view_corners.py $(filter %_slow.lib,$@) $(filter %_typ.lib,$@) $(filter %_fast.lib,$@)
+	python3 scripts/check_view_corners.py $(filter %_slow.lib,$(CORR_ARRAY_VIEWS)) $(filter %_typ.lib,$(CORR_ARRAY_VIEWS)) \
+	  $(filter %_fast.lib,$(CORR_ARRAY_VIEWS))
 
 clean:
 	rm -rf build/corr_array build/frieze_corr
