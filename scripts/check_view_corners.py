@@ -9,7 +9,8 @@ check holds the result to it:
   - each view's nominal voltage and temperature are its corner's (1.08 V 125 C, 1.20 V 25 C,
     1.32 V -40 C);
   - the three views have the same arcs and tables;
-  - every delay and transition value of every arc is strictly ordered fast < typ < slow.
+  - every delay and transition value of every arc is strictly ordered fast < typ < slow, except
+    a clock tree path of zero at all three corners (a block written before its tree is built).
 Any line that cannot be read, a missing arc or an empty view fails the check.
 """
 import re
@@ -115,6 +116,8 @@ def main():
             continue
         for s, t, f in zip(slow, typ, fast):
             checked += 1
+            if key[2].endswith("clock_tree_path") and s == t == f == 0.0:
+                continue  # a block written before its clock tree is built has no insertion delay
             if not f < t < s:
                 failures.append(f"{key}: fast {f} typ {t} slow {s} not strictly ordered")
             ratio = f / s if s > 0 else 0.0
