@@ -310,6 +310,21 @@ drc-extra: gds
 	grep -q '^extra_rules = true$$' $(EXTRA_RULES)/frieze_corr.toml
 	signoff run $(EXTRA_RULES)/frieze_corr.toml --only drc -j $(SIGNOFF_CORES) --out $(EXTRA_RULES)/run
 
+# The kit's maximal deck (its main and extra rules together) on the top's GDS in the deck's own
+# default deep mode. Sign-off runs the extra rules flat on one thread, which takes over four hours
+# on this die (make drc-extra); this run is the kit's deck, not sign-off's check, and stands
+# beside it. The kit's bond pad against its I/O cell breaks Pad.fR, as sign-off notes; those
+# markers are listed and not counted.
+KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+DRC_MAXIMAL = build/drc_maximal
+.PHONY: drc-maximal
+drc-maximal: gds
+	mkdir -p $(DRC_MAXIMAL)
+	klayout -b -r $(KIT_DRC_DECKS)/sg13g2_maximal.drc -rd input=$(CURDIR)/$(FRIEZE_CORR_RESULTS)/6_final.gds \
+	  -rd topcell=frieze_corr -rd report=$(CURDIR)/$(DRC_MAXIMAL)/maximal.lyrdb -rd log=$(CURDIR)/$(DRC_MAXIMAL)/maximal.log \
+	  -rd run_mode=deep -rd threads=$(SIGNOFF_CORES) -rd no_recommended=false > $(DRC_MAXIMAL)/klayout.log 2>&1
+	python3 scripts/drc_markers.py $(DRC_MAXIMAL)/maximal.lyrdb "Pad.fR*=the kit's bond pad against its I/O cell"
+
 # hand-off views of both levels
 -include flow/views.mk
 

@@ -31,10 +31,14 @@ functional checks passing again on the same databases
 (`runs/release.rst`, "Rebuild on a new machine"). Release 1.1 is commit
 63d85c8, with that fix: its `make signoff SIGNOFF_FLAGS=--release` gave
 SIGNOFF PASS for `corr_array` and, for the top, every check but the same
-`routing` item, with every own check passing. CI (`.ci/run` in a fresh
-clone with an empty HOME) passed in 1,186 s on commit c168814, on a machine
-shared with an 8-thread build of the flow. It runs the bench and mutants
-(7 min there) beside the flow through placement.
+`routing` item, with every own check passing. CI took 1,391 s on commit
+6f13c85, over its 20 minutes; `make check` now runs the array's checks, the
+model tests and the four-state check beside the top's flow and skips the
+flow's metrics reports, which no check reads (the placed databases are the
+same byte for byte). `.ci/run` in a fresh clone with an empty HOME then
+passed in 1,030 s on commit ec6ed6e, on this machine shared with a
+sign-off DRC run of four processes. It runs the bench and mutants (9 min)
+beside the flow through placement.
 
 ## Targets
 
@@ -111,7 +115,7 @@ SG13G2 kit at `$PDK_ROOT`.
 |---|---|
 | `make` | builds `corr_array` through routing and its GDS, writes its views, then the top and its GDS |
 | `make gds` | streams both levels, the top with its seal ring and fill |
-| `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench and mutants, the flow through placement, early sign-off of both levels, macros and supplies of the placed levels, floorplan and scan targets |
+| `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench and mutants, the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan and scan targets |
 | `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers); `SIGNOFF_FLAGS=--release` for a release |
 | `make drc-extra` | the kit's extra DRC rules on the top's GDS |
 | `make pictures` | placed and routed layout pictures in `runs/` |
