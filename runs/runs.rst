@@ -161,6 +161,6 @@ Records: ``release.rst`` (release 1.0), ``eco_parasitics.rst`` (runs 21 and 22),
 (run 5), ``floorplan_check.rst`` (run 7), ``array_route.rst`` (run 8),
 ``top_clock_tree.rst`` (runs 9 and 10), ``imaging_pipeline.rst`` (runs 10 and 12),
 ``top_signoff_first.rst`` (runs 12 and 14), ``top_run18.rst`` (runs 16 and 18),
-``rtl_freeze.rst``, ``scan_shift.rst``, ``flat_timing.rst``, ``gds.rst``. Pictures of runs 5 and 7: ``corr_array_placed.png``,
+``rtl_freeze.rst``, ``scan_shift.rst``, ``flat_timing.rst``, ``gds.rst``, ``ci_time.rst`` (time of the checks of every landing). Pictures of runs 5 and 7: ``corr_array_placed.png``,
 ``frieze_corr_placed.png``; of runs 8 and 10: ``corr_array_routed.png``,
 ``frieze_corr_routed.png``.

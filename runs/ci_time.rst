@@ -1,0 +1,51 @@
+CI time
+=======
+
+CI took 1,391 s on commit 6f13c85, over its aim of 20 minutes. A fresh
+clone of the same commit, run here by ``.ci/run`` with an empty HOME,
+took 1,455 s beside a sign-off DRC run of four processes. Its logs and
+file times show where the time went.
+
+================================== ===========
+step (commit 6f13c85)              minutes
+================================== ===========
+bench and mutants (6 threads)      9.2, beside the flow
+array synthesis to placement       6.9
+array views, top synthesis         1.8
+top floorplan and placement        12.5
+early sign-off, macros and grid    3.6, after the top's placement
+four-state check                   0.5, last
+================================== ===========
+
+The flow was the long pole, and ran serially after the bench had ended.
+In the top's placement, ``3_4_place_resized`` took 374 s, of which
+``repair_design`` took 209 s, the project's repair 51 s and the flow's
+metrics reports about 100 s. No check reads those reports.
+
+Fix
+---
+
+``make check`` now runs its flow part at ``-j 3``: the array's early
+sign-off and its macro and grid checks start once the array is placed,
+and the model tests and the four-state check start once the top is
+synthesized, all beside the top's placement. Each ORFS call is held to
+``-j 1`` in its macro, because ORFS takes its do- targets in the order
+given. ``SKIP_REPORT_METRICS=1`` is set for the checks only. The placed
+databases of both levels are the same byte for byte with and without the
+metrics reports (md5 2aa48e15 for the array, 36e737e4 for the top).
+
+============================ ========== ==========
+fresh clone, this machine    6f13c85    ec6ed6e
+============================ ========== ==========
+array placed after           6.9 min    5.9 min
+top placement                11.8 min   7.7 min
+``.ci/run``                  1,455 s    1,030 s
+============================ ========== ==========
+
+Both runs shared the machine with the same sign-off DRC run. The first two
+tries of the new ``check`` stopped early, on faults of the new Liberty
+view check (``scripts/check_view_corners.py``): its call in the array's
+view rule named ``$@``, which in a grouped-target rule is one file, and
+the views of the placed array have a clock tree path of zero at every
+corner, which the check had not allowed. Both were fixed before the
+timed run.

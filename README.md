@@ -35,7 +35,7 @@ SIGNOFF PASS for `corr_array` and, for the top, every check but the same
 6f13c85, over its 20 minutes; `make check` now runs the array's checks, the
 model tests and the four-state check beside the top's flow and skips the
 flow's metrics reports, which no check reads (the placed databases are the
-same byte for byte). `.ci/run` in a fresh clone with an empty HOME then
+same byte for byte; `runs/ci_time.rst`). `.ci/run` in a fresh clone with an empty HOME then
 passed in 1,030 s on commit ec6ed6e, on this machine shared with a
 sign-off DRC run of four processes. It runs the bench and mutants (9 min)
 beside the flow through placement.
