@@ -117,7 +117,8 @@ SG13G2 kit at `$PDK_ROOT`.
 | `make gds` | streams both levels, the top with its seal ring and fill |
 | `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench and mutants, the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan and scan targets |
 | `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers); `SIGNOFF_FLAGS=--release` for a release |
-| `make drc-extra` | the kit's extra DRC rules on the top's GDS |
+| `make drc-extra` | sign-off's drc with the kit's extra rules on the top's GDS |
+| `make drc-maximal` | the kit's maximal deck (main and extra rules) in its own deep mode on the top's GDS, markers counted by `scripts/drc_markers.py` |
 | `make pictures` | placed and routed layout pictures in `runs/` |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC by mode (`doc/integration.rst`, "Views") |
 | `make check-views` | the views, then a check that each level's Liberty views hold their own corner's delays |
