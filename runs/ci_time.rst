@@ -42,7 +42,9 @@ top placement                11.8 min   7.7 min
 ``.ci/run``                  1,455 s    1,030 s
 ============================ ========== ==========
 
-Both runs shared the machine with the same sign-off DRC run. The first two
+Both runs shared the machine with the same sign-off DRC run. A third
+clone, of commit e85cd00 (documents and the ``drc-maximal`` target added),
+passed in 927 s beside three single-threaded DRC processes. The first two
 tries of the new ``check`` stopped early, on faults of the new Liberty
 view check (``scripts/check_view_corners.py``): its call in the array's
 view rule named ``$@``, which in a grouped-target rule is one file, and

@@ -36,8 +36,8 @@ SIGNOFF PASS for `corr_array` and, for the top, every check but the same
 model tests and the four-state check beside the top's flow and skips the
 flow's metrics reports, which no check reads (the placed databases are the
 same byte for byte; `runs/ci_time.rst`). `.ci/run` in a fresh clone with an empty HOME then
-passed in 1,030 s on commit ec6ed6e, on this machine shared with a
-sign-off DRC run of four processes. It runs the bench and mutants (9 min)
+passed in 1,030 s on commit ec6ed6e and in 927 s on commit e85cd00, on
+this machine shared with DRC runs of four and three processes. It runs the bench and mutants (9 min)
 beside the flow through placement.
 
 ## Targets
