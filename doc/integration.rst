@@ -154,4 +154,4 @@ Integration must know the following about the delivered block.
 * The kit's extra DRC rules, which a release of this size leaves out, have
   run on the top's GDS with no marker in every rule group but the well and
   front-end group (179 rules from ``NW.a`` on), which has not finished in
-  two runs of over 3.5 hours. Its result is open.
+  three runs of over 3.5 hours. Its result is open.

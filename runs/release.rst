@@ -165,3 +165,24 @@ the latch-up group extra4, both started at 00:49 UTC, were still running
 at 04:35 UTC, when the run was stopped. Their result on this GDS, and the run's verdict, are not recorded.
 Together with the earlier run, every group but extra0 has finished with no
 marker (extra4 on run 22's GDS, streamed from the same final database).
+
+Extra DRC rules, third run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drc with the extra rules ran again on the same GDS (md5
+bdde0598) from 04:59 UTC, with 4 threads, started at once so that the
+slow groups could finish within the session. The groups extra1, extra2,
+extra3 and extra5, the main rules' wells, front and back runs (the same
+875 ``Pad.fR`` markers, not counted) and the density rules finished by
+07:23 UTC with no counted marker (``scripts/drc_markers.py`` on each
+report). The well and front-end group extra0 and the latch-up group
+extra4 started at 05:20 UTC and were still running at 09:12 UTC, after
+3 h 52 min.
+
+Beside it, ``make drc-maximal SIGNOFF_CORES=4`` ran the kit's own
+``sg13g2_maximal.drc`` (main and extra rules together) in the deck's
+default deep mode from 06:17 UTC. It ran on one thread for most of the
+time and had written no rule result after 2 h 55 min (7.6 GB). The
+klayout process prints each rule's count only to its standard output,
+which it had not yet flushed, so its progress could not be read.
+

@@ -102,7 +102,11 @@ front-end group had not finished after 3 h 38 min, so its result is open
 database, was checked again: four groups finished again with no marker,
 and the latch-up group and the well and front-end group were unfinished
 after 3 h 46 min, when the run was stopped (`runs/release.rst`, "Extra DRC
-rules"). The well and front-end group's result stays open.
+rules"). A third run on the same GDS again passed every group but those
+two, which were still running after 3 h 52 min, and the kit's own maximal
+deck in deep mode (`make drc-maximal`) had given no result after 2 h 55 min
+(`runs/release.rst`, "Extra DRC rules, third run"). The well and front-end
+group's result stays open.
 
 ## Use
 
