@@ -186,7 +186,6 @@ time and had written no rule result after 4 h 32 min (7.6 GB). The
 klayout process prints each rule's count only to its standard output,
 which it had not yet flushed, so its progress could not be read.
 
-
 Sign-off's ``routing`` check, tried again on run 22's final database
 (``--only routing``, 405 s), gave the same ``top_layer`` finding for the 48
 bond-pad ports, so its 'tool:' row stands.
