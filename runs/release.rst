@@ -176,13 +176,13 @@ extra3 and extra5, the main rules' wells, front and back runs (the same
 875 ``Pad.fR`` markers, not counted) and the density rules finished by
 07:23 UTC with no counted marker (``scripts/drc_markers.py`` on each
 report). The well and front-end group extra0 and the latch-up group
-extra4 started at 05:20 UTC and were still running at 10:49 UTC, after
-5 h 29 min.
+extra4 started at 05:20 UTC and were still running at 12:02 UTC, after
+6 h 42 min, late in the session, so the session ended them.
 
 Beside it, ``make drc-maximal SIGNOFF_CORES=4`` ran the kit's own
 ``sg13g2_maximal.drc`` (main and extra rules together) in the deck's
 default deep mode from 06:17 UTC. It ran on one thread for most of the
-time and had written no rule result after 4 h 32 min (7.6 GB). The
+time and had written no rule result after 5 h 45 min (7.6 GB). The
 klayout process prints each rule's count only to its standard output,
 which it had not yet flushed, so its progress could not be read.
 

@@ -103,8 +103,8 @@ database, was checked again: four groups finished again with no marker,
 and the latch-up group and the well and front-end group were unfinished
 after 3 h 46 min, when the run was stopped (`runs/release.rst`, "Extra DRC
 rules"). A third run on the same GDS again passed every group but those
-two, which were still running after 5 h 29 min, and the kit's own maximal
-deck in deep mode (`make drc-maximal`) had given no result after 4 h 32 min
+two, which were still running after 6 h 42 min, and the kit's own maximal
+deck in deep mode (`make drc-maximal`) had given no result after 5 h 45 min
 (`runs/release.rst`, "Extra DRC rules, third run"). The well and front-end
 group's result stays open.
 
