@@ -311,8 +311,8 @@ drc-extra: gds
 	signoff run $(EXTRA_RULES)/frieze_corr.toml --only drc -j $(SIGNOFF_CORES) --out $(EXTRA_RULES)/run
 
 # The kit's maximal deck (its main and extra rules together) on the top's GDS in the deck's own
-# default deep mode. Sign-off runs the extra rules flat on one thread, which takes over four hours
-# on this die (make drc-extra); this run is the kit's deck, not sign-off's check, and stands
+# default deep mode. Sign-off runs the extra rules flat on one thread, which took 9 h on this
+# die (make drc-extra); this run is the kit's deck, not sign-off's check, and stands
 # beside it. The kit's bond pad against its I/O cell breaks Pad.fR, as sign-off notes; those
 # markers are listed and not counted.
 KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks

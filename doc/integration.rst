@@ -151,7 +151,6 @@ Integration must know the following about the delivered block.
 * The array's power in the chip's figure comes from its own sign-off run
   with its Liberty view, so it is an estimate.
 * The top's Liberty view leaves out the downlink, as noted above.
-* The kit's extra DRC rules, which a release of this size leaves out, have
-  run on the top's GDS with no marker in every rule group but the well and
-  front-end group (179 rules from ``NW.a`` on), which has not finished in
-  three runs of over 3.5 hours. Its result is open.
+* The kit's extra DRC rules, which a release of this size leaves out, are
+  not part of the sign-off run. Run on their own (``make drc-extra``) on
+  release 1.1's GDS, they passed with no counted marker in about nine hours.

@@ -189,3 +189,25 @@ which it had not yet flushed, so its progress could not be read.
 Sign-off's ``routing`` check, tried again on run 22's final database
 (``--only routing``, 405 s), gave the same ``top_layer`` finding for the 48
 bond-pad ports, so its 'tool:' row stands.
+
+The third run's klayout processes were not ended when the session
+closed, and finished on their own: extra4 at 12:38 UTC after 26,279 s, and extra0 at
+14:03 UTC after 31,411 s (8 h 44 min), both flat on one thread, each with
+no marker. Sign-off then wrote its report at 14:04 UTC, 32,645 s after the
+check began. Its inputs are the same files as release 1.1's (GDS md5
+bdde0598, final database sha256 e49e3823), read in the next session::
+
+  verdict PARTIAL (drc only), drc pass, 32644.7 s
+    gds/wires  pass  0 shapes of the database are missing from the GDS
+    gds/cells  pass  0 cells differ between the GDS and the database
+    deck       pass  ran 863 KLayout rules, density; markers in build/signoff_extra_rules/run/drc
+    figures: drc_violations 0
+    not counted: 875 markers inside black boxes, where a bond pad meets its
+      I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+``scripts/drc_markers.py`` on each of the run's ten reports gives the
+same: no counted marker in extra0 (179 rules), extra1 to extra3 (one rule
+each), extra4 (2), extra5 (88), front (41), wells (9), back (the 875
+``Pad.fR`` markers only) and density (7). The kit's extra rules therefore
+pass on the top's GDS of release 1.1. The deep-mode run of the kit's
+maximal deck beside it did not finish, and is not needed for this result.

@@ -31,7 +31,9 @@ functional checks passing again on the same databases
 (`runs/release.rst`, "Rebuild on a new machine"). Release 1.1 is commit
 63d85c8, with that fix: its `make signoff SIGNOFF_FLAGS=--release` gave
 SIGNOFF PASS for `corr_array` and, for the top, every check but the same
-`routing` item, with every own check passing. CI took 1,391 s on commit
+`routing` item, with every own check passing. Sign-off's drc with the
+kit's extra rules, which a release of this die leaves out, later passed on
+release 1.1's GDS with no counted marker. CI took 1,391 s on commit
 6f13c85, over its 20 minutes; `make check` now runs the array's checks, the
 model tests and the four-state check beside the top's flow and skips the
 flow's metrics reports, which no check reads (the placed databases are the
@@ -74,7 +76,7 @@ bench of commit 63d85c8, run by sign-off on run 22's databases.
 | bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL and, from random starts, on the routed netlists (`doc/verification.rst`) | sign-off `bench`, `gatesim` | 63d85c8 |
 | mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20; array pass | sign-off `mutants` | 63d85c8 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
-| GDS | seal ring and fill, no DRC or LVS error | drc (main rules and density) and lvs pass at both levels | sign-off `drc`, `lvs`, run 22 | 62c5b16 |
+| GDS | seal ring and fill, no DRC or LVS error | drc (main rules and density) and lvs pass at both levels; the kit's extra rules pass on the top's GDS (863 rules, 9 h 4 min) | sign-off `drc`, `lvs`, run 22; `make drc-extra` on run 22's GDS (`runs/release.rst`) | 62c5b16 |
 
 ## Closed and open
 
@@ -93,20 +95,15 @@ ring and fill, `corr_array` signed off, every figure of the top's sign-off,
 the hand-off views (`make views`) and the bus plan (`doc/bus_plan.rst`).
 
 Open, in `signoff/pending`: the `routing` check's count of the bond pads
-(a 'tool:' row; `scripts/signal_layers.py` stands in). The kit's extra DRC
-rules on the top run on their own (`make drc-extra`), because a release of
-a die this size leaves them out. On run 22's GDS five of their six rule
-groups, the latch-up rules included, finished with no marker; the well and
-front-end group had not finished after 3 h 38 min, so its result is open
-(`runs/release.rst`). The rebuilt GDS, streamed from the same final
-database, was checked again: four groups finished again with no marker,
-and the latch-up group and the well and front-end group were unfinished
-after 3 h 46 min, when the run was stopped (`runs/release.rst`, "Extra DRC
-rules"). A third run on the same GDS again passed every group but those
-two, which were still running after 6 h 42 min, and the kit's own maximal
-deck in deep mode (`make drc-maximal`) had given no result after 5 h 45 min
-(`runs/release.rst`, "Extra DRC rules, third run"). The well and front-end
-group's result stays open.
+(a 'tool:' row; `scripts/signal_layers.py` stands in); nothing else.
+Closed since release 1.1: the kit's extra DRC rules on the top run on their
+own (`make drc-extra`), because a release of a die this size leaves them
+out, and sign-off's drc with them passed on release
+1.1's GDS: 863 rules, no counted marker (the 875 `Pad.fR` markers of the
+kit's bond pad against its I/O cell are noted and not counted), in 9 h 4
+min, the well and front-end group alone taking 8 h 44 min on one thread
+(`runs/release.rst`, "Extra DRC rules, third run"). Two earlier runs were
+stopped before that group finished.
 
 ## Use
 
@@ -130,8 +127,8 @@ SG13G2 kit at `$PDK_ROOT`.
 
 Results go to `build/`, which is best made a link to a cache folder. A
 stage is redone when the content of its inputs changes (`flow/common/fingerprint.sh`).
-The top's drc runs the kit's main rules. Its extra rules take over an hour
-on this die and run on their own (`make drc-extra`).
+The top's drc runs the kit's main rules. Its extra rules take about nine
+hours on this die and run on their own (`make drc-extra`).
 
 ## Layout of the repository
 
