@@ -233,7 +233,7 @@ bond: build/frieze_corr/final.odb scripts/bond_diagram.py
 SIGNOFF_CI = build/signoff_ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: check check-flow check-model check-bench check-placed check-placed-array check-placed-top check-floorplan \
+.PHONY: check check-flow check-model check-bench check-placed check-placed-array check-placed-top check-placed-top-layout check-floorplan \
   check-four-state signoff
 # the top is placed on views of the placed array, as CI does; a later plain make rebuilds it on the
 # routed array's views
@@ -256,15 +256,18 @@ check-bench:
 	signoff run signoff/corr_array.toml --only lock,design --out $(SIGNOFF_CI)/corr_array_design
 	signoff run signoff/frieze_corr.toml --only lock,design,bench,mutants -j $(BENCH_CORES) --out $(SIGNOFF_CI)/frieze_corr_bench
 
-check-placed: check-placed-array check-placed-top
+check-placed: check-placed-array check-placed-top check-placed-top-layout
 
 # the array's checks run while the top is synthesised and placed, on fewer threads
 check-placed-array: build/corr_array/placed.odb
 	signoff run signoff/corr_array.toml --early build/corr_array/placed.odb -j 4 --out $(SIGNOFF_CI)/corr_array_early
 	signoff run signoff/corr_array.toml --only macros,grid -D database=build/corr_array/placed.odb --out $(SIGNOFF_CI)/corr_array_placed
 
+# the top's early sign-off and its macro and grid checks run side by side, beside the floorplan check
 check-placed-top: build/frieze_corr/placed.odb
 	signoff run signoff/frieze_corr.toml --early build/frieze_corr/placed.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/frieze_corr_early
+
+check-placed-top-layout: build/frieze_corr/placed.odb
 	signoff run signoff/frieze_corr.toml --only macros,grid -D database=build/frieze_corr/placed.odb --out $(SIGNOFF_CI)/frieze_corr_placed
 
 check-floorplan: place
@@ -310,20 +313,21 @@ drc-extra: gds
 	grep -q '^extra_rules = true$$' $(EXTRA_RULES)/frieze_corr.toml
 	signoff run $(EXTRA_RULES)/frieze_corr.toml --only drc -j $(SIGNOFF_CORES) --out $(EXTRA_RULES)/run
 
-# The kit's maximal deck (its main and extra rules together) on the top's GDS in the deck's own
-# default deep mode. Sign-off runs the extra rules flat on one thread, which took 9 h on this
-# die (make drc-extra); this run is the kit's deck, not sign-off's check, and stands
-# beside it. The kit's bond pad against its I/O cell breaks Pad.fR, as sign-off notes; those
-# markers are listed and not counted.
+# Antennas across the array's edge. Sign-off reads the array's abstract, which has no antenna
+# values, and the kit's antenna deck counts a diode that only a higher metal joins. This copy of
+# the deck, made at run time, counts a layer's metal only while no diode is joined yet.
 KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-DRC_MAXIMAL = build/drc_maximal
-.PHONY: drc-maximal
-drc-maximal: gds
-	mkdir -p $(DRC_MAXIMAL)
-	klayout -b -r $(KIT_DRC_DECKS)/sg13g2_maximal.drc -rd input=$(CURDIR)/$(FRIEZE_CORR_RESULTS)/6_final.gds \
-	  -rd topcell=frieze_corr -rd report=$(CURDIR)/$(DRC_MAXIMAL)/maximal.lyrdb -rd log=$(CURDIR)/$(DRC_MAXIMAL)/maximal.log \
-	  -rd run_mode=deep -rd threads=$(SIGNOFF_CORES) -rd no_recommended=false > $(DRC_MAXIMAL)/klayout.log 2>&1
-	python3 scripts/drc_markers.py $(DRC_MAXIMAL)/maximal.lyrdb "Pad.fR*=the kit's bond pad against its I/O cell"
+ANTENNA_STRICT = build/antenna_strict
+.PHONY: antenna-strict
+antenna-strict: gds
+	mkdir -p $(ANTENNA_STRICT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_STRICT)/strict.drc
+	test $$(diff $(KIT_DRC_DECKS)/antenna.drc $(ANTENNA_STRICT)/strict.drc | grep -c '^>') = 4
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(CURDIR)/$(FRIEZE_CORR_RESULTS)/6_final.gds \
+	  -rd topcell=frieze_corr -rd report=$(CURDIR)/$(ANTENNA_STRICT)/antenna.lyrdb \
+	  -rd threads=$(SIGNOFF_CORES) > $(ANTENNA_STRICT)/klayout.log 2>&1
+	python3 scripts/drc_markers.py $(ANTENNA_STRICT)/antenna.lyrdb
 
 # hand-off views of both levels
 -include flow/views.mk

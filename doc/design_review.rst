@@ -93,7 +93,7 @@ L1   The Q bit of every ``rx_sample`` pad went straight into  high     I and Q e
 L2   ``SLEW_MARGIN`` of 40% on every net added 5,656 buffers  medium   20% margin in the flow, and the few SRAM pins over   ``scripts/check_floorplan.py``
      for the SRAM pins' 0.595 ns limit, and flat utilization           their limit after routing repaired in the ECO stage. on the routed chip; sign-off
      read 50.01%.                                                                                                           ``electrical``
-L3   Sign-off counts 29,474 and 19,708 synthesized cells      medium   The planned size is corrected in :doc:`plan` with    sign-off ``size`` at both levels
+L3   Run 18 counted 29,474 and 19,708 synthesized cells       medium   The planned size is corrected in :doc:`plan` with    sign-off ``size`` at both levels
      against 31,000 planned, and the plan did not say why.             the reason. Nothing is padded or cut.
 L4   Chain 3 ended on an imaging register that loads SRAM     medium   A chain ends on a register whose fan-in holds no     ``scripts/four_state.sh`` on the
      data every cycle, so ``scan_out[3]`` was unknown after            SRAM output and no unreset register within two       routed netlists

@@ -77,7 +77,7 @@ chip at w = 7 and 35,116 at w = 8 (standard cells of both levels, SRAMs and
 pads aside, no buffers), against the planned 31,000. w = 7 is the nearest.
 It halves the dump to 127 samples, so a dump comes every 381 core cycles,
 still above the 295 cycles of a readout, and the shortest integration is 29
-dumps. The count is in runs/ ("Counter width").
+dumps. The count is in ``runs/counter_width.rst``.
 
 The flow counts more. Sign-off's ``size`` check gives, at w = 7:
 
@@ -465,9 +465,11 @@ mm2 of cells in the top and 0.507 mm2 in the array (scan, clock trees and
 repair included, no filler) beside 1.601 mm2 of SRAM: 2.760 mm2, or 50.01%
 of the 5.519 mm2 core (2,659.68 um by 2,075.22 um of rows, in a 3,380 um by
 2,800 um die). 50% needs 5.520 mm2, a core 2,660.0 um wide. The outline
-stands, and the 0.01 point over is to be taken back in the flow: the 40%
-slew margin that only the SRAM pins need buffers every net (5,656 buffers,
-``runs/rtl_freeze.rst``).
+stands, and the 0.01 point over was taken back in the flow. The 40% slew
+margin that only the SRAM pins need had buffered every net (5,656 buffers,
+``runs/rtl_freeze.rst``). With a 20% margin, and the few SRAM pins still
+over their limit repaired in the ECO stage, the final routed chip (run 22)
+reads 50.0% (``runs/eco_parasitics.rst``).
 
 Core coordinates, x east and y north:
 
@@ -500,8 +502,9 @@ Utilization is held to 50% as a flat figure: standard cells of both levels
 the top counts ``corr_array`` at its outline and reports about 8 points
 more. Both figures are shown.
 
-Neither long bus crosses an SRAM, so both stay on Metal2 to Metal4 and
-leave Metal5 and TopMetal1 over the memories to the power grid. Signals use
+Neither long bus crosses an SRAM, so neither needs Metal5 or TopMetal1
+over the memories, which are left to the power grid. As routed, part of
+both buses is on Metal5 inside the array (:doc:`bus_plan`). Signals use
 Metal1 to TopMetal1 and TopMetal2 carries power only. ``corr_array`` routes
 its signals on Metal1 to Metal5 and ends its grid on TopMetal1, so the top's
 TopMetal2 straps cross and join it. The SRAMs' Metal4 supply pins are

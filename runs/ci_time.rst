@@ -17,7 +17,11 @@ early sign-off, macros and grid    3.6, after the top's placement
 four-state check                   0.5, last
 ================================== ===========
 
-The flow was the long pole, and ran serially after the bench had ended.
+The flow was the long pole, and ran its stages one after another beside
+the bench. The step times were read from the file times of the logs, so
+they are spans and overlap. Their sum, 25.3 minutes, is more than the whole
+run. The top's floorplan and placement took 12.5 minutes, of which the
+placement 11.8 (table below).
 In the top's placement, ``3_4_place_resized`` took 374 s, of which
 ``repair_design`` took 209 s, the project's repair 51 s and the flow's
 metrics reports about 100 s. No check reads those reports.
@@ -43,7 +47,7 @@ top placement                11.8 min   7.7 min
 ============================ ========== ==========
 
 Both runs shared the machine with the same sign-off DRC run. A third
-clone, of commit e85cd00 (documents and the ``drc-maximal`` target added),
+clone, of commit e85cd00 (documents and a ``drc-maximal`` target, since removed),
 passed in 927 s beside three single-threaded DRC processes. The first two
 tries of the new ``check`` stopped early, on faults of the new Liberty
 view check (``scripts/check_view_corners.py``): its call in the array's

@@ -13,8 +13,8 @@ sends both to the instrument computer. It is built in IHP SG13G2 at
 
 **Status: not signed off.** `corr_array` is signed off and recorded: its
 routed block (run 11, rebuilt byte for byte since) gives SIGNOFF PASS, drc
-and lvs on its GDS included. The routed top of run 22 passes every check of
-its sign-off, drc, lvs and levels included, and every own check of the
+and lvs on its GDS included. The routed top of run 22, with the bench of releases 1.0 and 1.1, passes
+every check of its sign-off, drc, lvs and levels included, and every own check of the
 routed chip. One item stays open: sign-off's `routing` check counts the 48
 signal ports, whose pins are the kit's bond pads on TopMetal2, as signal
 wiring above TopMetal1. That is a fault of the check ('tool:' row in
@@ -53,8 +53,8 @@ bench of commit 63d85c8, run by sign-off on run 22's databases.
 
 | target | specification | measured | where | commit |
 |---|---|---|---|---|
-| core clock, corr_array | 8.68 ns, setup uncertainty 250 ps | +1.922 ns setup, +0.077 ns hold (fast); SIGNOFF PASS | run 11, `runs/signoff.csv` | a1dc53c |
-| core clock, chip (functional mode) | 8.68 ns; hold at slow and fast | setup +0.410 ns (`read_select[2]` to a G-matrix address); hold +0.074 ns (fast) | run 22, sign-off | 62c5b16 |
+| core clock, corr_array | 8.68 ns, setup uncertainty 250 ps | +1.922 ns setup, +0.077 ns hold (fast); SIGNOFF PASS | run 11, `runs/signoff.csv` | ce27e0e |
+| core clock, chip (functional mode) | 8.68 ns; hold at slow and fast | setup +0.410 ns (`read_select[2]` to a G-matrix address); hold +0.074 ns (fast) | run 22, sign-off of release 1.1 | 62c5b16 |
 | flat timing across both levels | slow and fast | slow setup +0.552 ns, hold +0.211; fast setup +1.258, hold +0.050 (the flow's nominal extraction) | `runs/flat_timing_slow.rpt`, `runs/flat_timing_fast.rpt`, run 22 | 62c5b16 |
 | test modes (shift, capture) | 40 ns; shift ports at 40%, capture ports by the test protocol | shift setup +3.03 ns, capture +10.16 ns; hold +0.051 ns (fast, both modes) | run 22, sign-off | 62c5b16 |
 | port budgets and skew | rx 1.0/5.5 ns, uplink 1.5/15 ns, downlink 7/1 ns into 10 pF, fe_ctrl 13 ns | met in every mode; port skew at most 0.944 ns (shift, against 1.2); the 35 receiver port registers are listed as clocked apart for pin timing | run 22, sign-off `sdc`, `clocks` | 62c5b16 |
@@ -62,21 +62,21 @@ bench of commit 63d85c8, run by sign-off on run 22's databases.
 | clock slew | 150 ps at typical | 134 ps | run 22, sign-off `clocks` | 62c5b16 |
 | electrical | Liberty's and the SDC's limits | pass at every corner and mode | run 22, sign-off `electrical` | 62c5b16 |
 | sample latency | at most 5 rx cycles, equal for all elements | 4.24 rx cycles (snapshot run), 4.00 to 4.33 over all 78 snapshots, RTL and routed netlist | bench `test=snapshot`, sign-off gatesim, run 22 | 63d85c8 |
-| readout latency | at most 8 core cycles | 7, RTL and routed netlist | bench `test=workload`, sign-off gatesim, run 22 | 62c5b16 |
+| readout latency | at most 8 core cycles | 7, RTL and routed netlist | bench `test=workload`, sign-off gatesim, run 22 | 63d85c8 |
 | readout time | at most 300 core cycles | 295 | bench `test=workload` | 63d85c8 |
 | image time | 8,192 core cycles | 8,192 | bench `test=workload` | 63d85c8 |
 | utilization | 50%, flat | 50.0% (cells 0.649 + 0.507 mm2, SRAM 1.601 mm2, core 5.519 mm2) | `scripts/check_floorplan.py`, run 22 | 62c5b16 |
 | outline | die 3,380 by 2,800 um | 9.464 mm2 | sign-off, run 22 | 62c5b16 |
 | cells | about 31,000 (limits 34,000 top) | 29,470 top and 19,708 array at synthesis; 27,449 logic cells at the top | sign-off `size` | 62c5b16 |
 | static IR drop | 3% per rail (2% top, 1% array) | array 0.04%; top 0.50%, fed from the six supply pad pairs | sign-off `ir`, run 22 | 62c5b16 |
-| power | typical corner, workload activity | 82.1 mW, of which the array 18.6 mW by its own run (its Liberty view, an estimate) | sign-off `power`, run 22 | 62c5b16 |
+| power | typical corner, workload activity | 82.0 mW, of which the array 18.6 mW by its own run (its Liberty view, an estimate) | sign-off `power`, run 22, workload of the bench of 63d85c8 | 63d85c8 |
 | layers | signals Metal1 to TopMetal1, TopMetal2 power only | no routed signal wire above TopMetal1 (top) or Metal5 (array); sign-off's `routing` counts the bond pads (tool row) | `scripts/signal_layers.py`, run 22 | 62c5b16 |
 | scan | four chains, full scan, clock gating | four chains of 2,373 to 2,375 cycles through the array, shifted on the routed netlists | `scripts/scan_shift.sh`, run 22 | 62c5b16 |
 | four-state reset | no control output unknown after reset | pass on the routed netlists | `scripts/four_state.sh`, run 22 | 62c5b16 |
 | bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL and, from random starts, on the routed netlists (`doc/verification.rst`) | sign-off `bench`, `gatesim` | 63d85c8 |
 | mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20; array pass | sign-off `mutants` | 63d85c8 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
-| GDS | seal ring and fill, no DRC or LVS error | drc (main rules and density) and lvs pass at both levels; the kit's extra rules pass on the top's GDS (863 rules, 9 h 4 min) | sign-off `drc`, `lvs`, run 22; `make drc-extra` on run 22's GDS (`runs/release.rst`) | 62c5b16 |
+| GDS | seal ring and fill, no DRC or LVS error | drc (main rules and density) and lvs pass at both levels; the kit's extra rules pass on the top's GDS (863 rules, 9 h 4 min) | sign-off `drc`, `lvs`, run 22; `make drc-extra` on release 1.1's GDS, run 22's databases (`runs/release.rst`) | 62c5b16 |
 
 ## Closed and open
 
@@ -103,7 +103,7 @@ out, and sign-off's drc with them passed on release
 kit's bond pad against its I/O cell are noted and not counted), in 9 h 4
 min, the well and front-end group alone taking 8 h 44 min on one thread
 (`runs/release.rst`, "Extra DRC rules, third run"). Two earlier runs were
-stopped before that group finished.
+ended before that group finished.
 
 ## Use
 
@@ -119,7 +119,7 @@ SG13G2 kit at `$PDK_ROOT`.
 | `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench and mutants, the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan and scan targets |
 | `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers); `SIGNOFF_FLAGS=--release` for a release |
 | `make drc-extra` | sign-off's drc with the kit's extra rules on the top's GDS |
-| `make drc-maximal` | the kit's maximal deck (main and extra rules) in its own deep mode on the top's GDS, markers counted by `scripts/drc_markers.py` |
+| `make antenna-strict` | the kit's antenna deck, changed at run time to count a layer's metal only until a diode is joined, on the top's GDS (nets across the array's edge, which sign-off's `antenna` reads from an abstract without antenna values) |
 | `make pictures` | placed and routed layout pictures in `runs/` |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC by mode (`doc/integration.rst`, "Views") |
 | `make check-views` | the views, then a check that each level's Liberty views hold their own corner's delays |
