@@ -19,21 +19,20 @@ Sample bus
 
 32 sample bits and 7 flag bits, one word about every third core cycle.
 
-============================ ======================== =============== ===========================
-station                      place (core, um)         clock           latency
-============================ ======================== =============== ===========================
-I capture, falling edge      beside each pad          ``rx_clk``      0.5 rx cycle after launch
-Q capture, rising edge       beside each pad          ``rx_clk``      1.0 rx cycle
-pair on the main tree        input strip              ``rx_clk``      1.5 rx cycles
-pair written into the FIFO   input strip              ``rx_clk``      2.0 rx cycles
-Gray pointer synchronizer    input strip              ``core_clk``    2 core cycles
-read register                input strip              ``core_clk``    1 core cycle
-input unit output register   input strip              ``core_clk``    1 core cycle
-array entry register         array west edge, y 1,040 ``core_clk``    1 core cycle
-trunk register               array, mid-height        ``core_clk``    1 core cycle
-row register (18) and        each row                 ``core_clk``    1 core cycle
-control station
-============================ ======================== =============== ===========================
+===================================== ======================== =============== ===========================
+station                               place (core, um)         clock           latency
+===================================== ======================== =============== ===========================
+I capture, falling edge               beside each pad          ``rx_clk``      0.5 rx cycle after launch
+Q capture, rising edge                beside each pad          ``rx_clk``      1.0 rx cycle
+pair on the main tree                 input strip              ``rx_clk``      1.5 rx cycles
+pair written into the FIFO            input strip              ``rx_clk``      2.0 rx cycles
+Gray pointer synchronizer             input strip              ``core_clk``    2 core cycles
+read register                         input strip              ``core_clk``    1 core cycle
+input unit output register            input strip              ``core_clk``    1 core cycle
+array entry register                  array west edge, y 1,040 ``core_clk``    1 core cycle
+trunk register                        array, mid-height        ``core_clk``    1 core cycle
+row register (18) and control station each row                 ``core_clk``    1 core cycle
+===================================== ======================== =============== ===========================
 
 Measured pad to counter: 4.24 rx cycles at most in the snapshot run, and
 4.00 to 4.33 over the 78 snapshots of all bench runs, on the RTL and on the
@@ -106,13 +105,13 @@ The readout bus meets setup at every station with at least 1.14 ns.
 Other long paths
 ----------------
 
-================================= ====================================== ==============================================
-path                              stations                               note
-================================= ====================================== ==============================================
-snapshot word, array to link      array output register, link pending    held still until the next arm, across 1.9 mm
-                                  register
-visibility reads, link to         request, accept, SRAM capture          a read takes up to 16 core cycles; the link
-calibration                       register, link data register           fetches two words ahead and sends one word
-                                                                         every 8 core cycles
-gain and G-matrix writes          packet register, one-entry buffer      one packet per 24 nibbles at most
-================================= ====================================== ==============================================
+===================================== ====================================== ==============================================
+path                                  stations                               note
+===================================== ====================================== ==============================================
+snapshot word, array to link          array output register, link pending    held still until the next arm, across 1.9 mm
+                                      register
+visibility reads, link to calibration request, accept, SRAM capture          a read takes up to 16 core cycles; the link
+                                      register, link data register           fetches two words ahead and sends one word
+                                                                             every 8 core cycles
+gain and G-matrix writes              packet register, one-entry buffer      one packet per 24 nibbles at most
+===================================== ====================================== ==============================================

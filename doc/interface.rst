@@ -38,18 +38,17 @@ drive 10 pF.
 Port timing
 -----------
 
-================ ============================================================================
-interface        timing at the pads
-================ ============================================================================
-``rx_sample``    valid from 5.5 ns to 1.0 ns past each edge of ``rx_clk`` that follows the
-                 launching edge (input delay 1.0 ns minimum, 5.5 ns maximum, both edges)
-``ul_data``,     input delay 1.5 ns minimum, 15 ns maximum, to the rising edge of ``ul_clk``
-``ul_valid``
-``dl_data``,     launched by the falling edge of ``dl_clk``; output delay 7 ns for setup and
-``dl_valid``     1 ns for hold, to the rising edge of ``dl_clk`` at the pad, which is where
-                 the receiver samples them
-``fe_ctrl``      changes after a rising edge of ``rx_clk``; output delay 13 ns
-================ ============================================================================
+========================== ============================================================================
+interface                  timing at the pads
+========================== ============================================================================
+``rx_sample``              valid from 5.5 ns to 1.0 ns past each edge of ``rx_clk`` that follows the
+                           launching edge (input delay 1.0 ns minimum, 5.5 ns maximum, both edges)
+``ul_data``, ``ul_valid``  input delay 1.5 ns minimum, 15 ns maximum, to the rising edge of ``ul_clk``
+``dl_data``, ``dl_valid``  launched by the falling edge of ``dl_clk``; output delay 7 ns for setup and
+                           1 ns for hold, to the rising edge of ``dl_clk`` at the pad, which is where
+                           the receiver samples them
+``fe_ctrl``                changes after a rising edge of ``rx_clk``; output delay 13 ns
+========================== ============================================================================
 
 Resets
 ------
@@ -550,8 +549,8 @@ every reset comes straight from ``rst_n``. With ``scan_en`` also high, the
 four scan chains shift one bit per ``core_clk`` cycle from ``scan_in`` to
 ``scan_out``. In operation both are held at 0.
 
-The chains are 2,358 to 2,360 cycles long, as ``scripts/scan_shift.sh``
-traces them in the routed netlists. The downlink outputs (``dl_data``,
+The chains are 2,373 to 2,375 cycles long, as ``scripts/scan_shift.sh``
+traces them in the routed netlists of run 22. The downlink outputs (``dl_data``,
 ``dl_valid``) are launched on the falling edge of ``core_clk`` in the test
 modes and carry no scan data, so a test program strobes them only in
 functional tests. Every other output is timed to the tester's strobe at

@@ -74,14 +74,15 @@ worst setup                    +0.518 ns   +3.094 ns
 worst hold                     +0.254 ns   +0.071 ns
 router violations              0
 antenna violations             0
-cell area                      0.507 mm2, 62% of the block
 ============================== =========== ===========
 
-Slack is from the extracted parasitics of the final database, read with one
-corner's Liberty in each session (``flow/common/corner_timing.tcl``). The
-worst setup paths are again the scan enable into the clock gates, the reset's
-recovery has +1.90 ns, and the worst hold is a sample input on the block's
-west edge. The report lists five paths a group, so the worst functional data
-path was not read separately. The LEF and the
-three Liberty views are written from this database, one corner a session,
-with a clock-only SDC. The picture is ``corr_array_routed.png``.
+The cell area is 0.507 mm2, 62% of the block. Slack is from the extracted
+parasitics of the final database, read with one corner's Liberty in each
+session (``flow/common/corner_timing.tcl``). The worst setup paths are
+again the scan enable into the clock gates, the reset's recovery has
++1.90 ns, and the worst hold is a sample input on the block's west edge.
+The report lists five paths a group, so the worst functional data path was
+not read separately. The LEF and the three Liberty views are
+written from this database, one corner a session, with a clock-only SDC.
+``corr_array_routed.png`` was first made from this run. The picture
+committed now is of the array of run 11.

@@ -38,3 +38,8 @@ These failed, with the fix that followed.
 * drc and lvs, open: the flow does not stream the block's GDS yet.
 
 * record, open until a run passes.
+
+Run 11 added a buffer on each scan output and split the wide tree buffer
+(``runs.rst``). Once the flow streamed the block's GDS, the whole sign-off
+of run 11 passed every check, drc, lvs, electrical and record included,
+with SIGNOFF PASS and its figures in ``signoff.csv`` (``gds.rst``).

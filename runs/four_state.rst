@@ -17,4 +17,10 @@ top netlist, the same script exits 1::
 
 The RTL itself does not compile in Icarus 13 (``array_row`` drives an
 unpacked variable from a generate loop), so the check runs on netlists.
-The routed netlists are not built yet.
+The routed netlists were not built yet when this check was written.
+
+``make check-routed`` runs the same script on the routed netlists of both
+levels. It failed on run 18 at ``scan_out[3]``, whose chain ended on an
+imaging register that loads SRAM data every cycle (``top_run18.rst``). It
+passed on runs 19 and 20 (``receiver_capture.rst``) and passes on run 22,
+the final chip (``release.rst``).

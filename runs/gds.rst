@@ -73,30 +73,35 @@ whole sign-off run (SIGNOFF PASS, recorded in ``runs/signoff.csv``), whose
 report the top's ``levels`` check reads.
 
 The top's drc ran the kit's main deck (591 rules) and its density rules.
-The extra rules are left to the release by the top's configuration. Both
-drc and lvs passed with no counted marker, and lvs compared 649,011
-instances, 37,492 nets and 52 ports. Sign-off noted and did not count 875
-Pad.fR markers (Metal2 to TopMetal2) where the kit's bond pads meet their
-I/O cells. The sign-off run on routed run 18, refilled, gave the same:
-drc, lvs and levels pass (2,244 s for drc on 8 cores).
+The top's configuration leaves the extra rules out of its sign-off, also at
+a release, because of the die's size, and they run on their own in
+``make drc-extra``. Both drc and lvs passed with no counted marker, and lvs
+compared 649,011 instances, 37,492 nets and 52 ports. Sign-off noted and
+did not count 875 Pad.fR markers (Metal2 to TopMetal2) where the kit's bond
+pads meet their I/O cells. The sign-off run on routed run 18, refilled,
+gave the same: drc, lvs and levels pass (2,244 s for drc on 8 cores).
 
 An earlier run of the top, with the extra rules, found two faults of the
 fill, both since removed:
 
-=========================== ======= ===================================================
-rule                        markers cause
-=========================== ======= ===================================================
-metal1, 3, 4, 5 filler      69,204  ``fill_region`` with a free origin set squares off
-Offgrid                             the 5 nm grid (first seen at x 3,286.451 um)
-M2.d, M3.d, M4.d            214     via pads inside the array (Metal2 from x 502 um,
-                                    y 1,333 um), left alone when sign-off rebuilds the
-                                    array's metal as a black box, since its wires carry
-                                    the DEF's net names and do not merge with the pads
-=========================== ======= ===================================================
+============================== ======= ===================================================
+rule                           markers cause
+============================== ======= ===================================================
+metal1, 3, 4, 5 filler Offgrid 69,204  ``fill_region`` with a free origin set squares off
+                                       the 5 nm grid (first seen at x 3,286.451 um)
+M2.d, M3.d, M4.d               214     via pads inside the array (Metal2 from x 502 um,
+                                       y 1,333 um), left alone when sign-off rebuilds the
+                                       array's metal as a black box, since its wires carry
+                                       the DEF's net names and do not merge with the pads
+============================== ======= ===================================================
 
 The array's own run finds no M2.d marker at those places. The extra rules
-were not run on the refilled GDS. That earlier run was stopped after
-106 minutes, with the latch-up rules still running after 91 minutes.
+were not run on the refilled GDS of run 18. That earlier run was stopped
+after 106 minutes, with the latch-up rules still running after 91 minutes.
+Sign-off's drc with the extra rules later passed on the top's GDS of
+release 1.1, streamed from the same databases as run 22, with 863 rules
+and no counted marker in 9 h 4 min (``release.rst``, "Extra DRC rules,
+third run").
 
 The kit's density deck (``run_drc.py --density_only``) found no violation
 on the filled top. The global densities over the die (9.464 mm2) are the

@@ -37,5 +37,6 @@ final          -0.536                    +0.210
 
 The figures are the flow's, at the slow corner with both corners loaded.
 The worst final path of run 12 is the sample-path clear into an
-accumulator SRAM's enable (+0.21 ns). Run 12 kept a flow exception on the
-downlink hold paths, which run 13 replaces (``runs/downlink_hold.rst``).
+accumulator SRAM's enable (+0.21 ns). Run 12 kept the flow exception on
+the downlink hold paths (``top_clock_tree.rst``), which run 13 replaced
+with hold repair in a session of each corner alone (``runs.rst``).

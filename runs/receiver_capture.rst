@@ -7,8 +7,8 @@ clock path to the receiver's capture registers (``top_run18.rst``). Runs 19
 and 20 take the RTL change that followed (commit 52b4397): I and Q each in
 one register beside its pad, on a capture tree of their own from the
 ``rx_clk`` pad, the pair written into the FIFO one ``rx_clk`` cycle later.
-Both use the routed array of run 11, whose rebuild in this session gave a
-byte-identical database (md5 bbee2d54).
+Both use the routed array of run 11, whose rebuild of 23 December at
+07:35 UTC gave a byte-identical database (md5 bbee2d54).
 
 Capture tree
 ------------
@@ -31,7 +31,7 @@ registers behind the 16 ``rx_sample`` pads    144          32
 functional setup, slow (sign-off)             -0.453 ns    -0.294 ns
 worst hold, any mode and corner (sign-off)    -2.49 ns     +0.039 ns
 flat utilization                              50.01%       49.9%
-``scan_out`` known after reset               fails        passes
+``scan_out`` known after reset                fails        passes
 ============================================= ============ ==============
 
 The 16 remaining cells are one hold delay cell on each I bit. The falling
@@ -116,19 +116,18 @@ not rerun for that change, which touches only the functional session.
 Sign-off of run 20 (``--only`` the timing, layout and netlist checks, not
 drc, lvs or the bench on the RTL):
 
-=============================== ============== ==============
-item                            run 19         run 20
-=============================== ============== ==============
-setup, func, slow               -0.294 ns      -0.355 ns
-hold, worst mode and corner     +0.039 ns      +0.035 ns
-setup, shift / capture, slow    +3.11 / +10.41 +2.99 / +10.41
-clock slew, typical             405 ps         134 ps
-port skew (listed registers     passes         passes
-apart)
-SRAM inputs over slew limit     41             24
-IR drop                         not run        0.38%
-gate-level bench                not run        pass
-=============================== ============== ==============
+================================== ============== ==============
+item                               run 19         run 20
+================================== ============== ==============
+setup, func, slow                  -0.294 ns      -0.355 ns
+hold, worst mode and corner        +0.039 ns      +0.035 ns
+setup, shift / capture, slow       +3.11 / +10.41 +2.99 / +10.41
+clock slew, typical                405 ps         134 ps
+port skew (listed registers apart) passes         passes
+SRAM inputs over slew limit        41             24
+IR drop                            not run        0.38%
+gate-level bench                   not run        pass
+================================== ============== ==============
 
 The setup miss is the same imaging path as run 19,
 ``select_index[0]`` to ``chosen[102]``. The ECO's extraction, the flow's
@@ -141,10 +140,14 @@ column.
 The SRAM buffers did not cure the data inputs of G-matrix SRAMs 4 and 5:
 ``A_DIN[48]`` now reads 2.78 ns, since the buffer beside the pins still
 drives the long net from the other pair's side, and the repair of the same
-session left two buffers at 330 fF against 300 fF. The next step is to
+session left two buffers at 330 fF against 300 fF. The next step was to
 split each such net at its driver, with one buffer for each SRAM pair, in
 the electrical session, and to judge setup in the ECO against sign-off's
 own parasitics (``signoff run --only parasitics``) rather than the flow's.
+Runs 21 and 22 made both changes. The electrical session puts a buffer
+beside each SRAM pair on such a net, and every ECO session reads
+sign-off's parasitics, one SPEF a corner. Their sign-off read +0.410 ns of
+functional setup and no SRAM input over its limit (``eco_parasitics.rst``).
 
 Own checks on run 20: floorplan and flat utilization (49.9%), receiver
 registers beside their pads, scan shift (chains of 2,373 to 2,375 cycles),

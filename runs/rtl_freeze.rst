@@ -1,8 +1,8 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit a1dc53c (``rtl/`` unchanged since). The last
-changes before it were called for by the routed runs:
+The RTL was frozen at commit a1dc53c. The last changes before it were
+called for by the routed runs:
 
 ============================================ ======= ================================================
 change                                       run     report that called for it
@@ -16,6 +16,13 @@ The chip testbench passed after each change with the same figures
 (``bench_image_cycles=8192``, readout 7 and 295 cycles, sample latency 3.31
 rx cycles). After the freeze an RTL change needs a reason from a report, a
 review or a failing test.
+
+One change has followed the freeze. Run 18's sign-off report called for
+the receiver capture of commit 52b4397, which places the I and Q registers
+beside their pads (``receiver_capture.rst``), and ``rtl/`` is unchanged
+since that commit. It moved the sample latency to 4.22 to 4.24 rx cycles
+(bound 5) in the bench of releases 1.0 and 1.1. The other figures stayed
+as they were.
 
 Outline
 -------
@@ -43,3 +50,9 @@ from 20% to 40% for the SRAM pins, had 0.632 mm2 in the top and read
 take the chip 0.01 point over 50%, so the margin is to be applied to the
 SRAM pins alone, and until then ``utilization`` stays open in
 ``signoff/pending``.
+
+The slew margin went back to 20% with commit 52b4397, and the ECO stage
+buffers the slow SRAM inputs instead. Runs 19 and 20 read 49.9%, and the
+``utilization`` row left ``signoff/pending`` with run 20. Run 22, the final
+chip, passes with 50.0% (``scripts/check_floorplan.py`` in
+``make check-routed``, ``eco_parasitics.rst``).

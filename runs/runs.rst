@@ -56,10 +56,10 @@ run level       RTL       stage     WNS ns  TNS ns     hold ns  DRC   overflow  
 19  frieze_corr 52b4397   cts       +0.158  0          +0.120   n/a   not run                        0.608 mm2
 19  frieze_corr 52b4397   grt       -0.094  -0.000     +0.037   n/a   0 (GRT, 9.1% used)             0.640 mm2
 19  frieze_corr 52b4397   final     -0.294  -0.376     +0.039   0     0                              0.648 mm2, flat 49.9%
-20  frieze_corr db278fe   grt       -0.094  -0.000     +0.037   n/a   0 (GRT, 9.1% used)             0.640 mm2
-20  frieze_corr db278fe   final     -0.355  -0.459     +0.035   0     0                              0.649 mm2, flat 49.9%
-21  frieze_corr 078e6bd   final     +0.410  0          -0.120   0     0                              0.651 mm2, flat 50.0%
-22  frieze_corr 62c5b16   final     +0.410  0          +0.051   0     0                              0.651 mm2, flat 50.0%
+20  frieze_corr 52b4397   grt       -0.094  -0.000     +0.037   n/a   0 (GRT, 9.1% used)             0.640 mm2
+20  frieze_corr 52b4397   final     -0.355  -0.459     +0.035   0     0                              0.649 mm2, flat 49.9%
+21  frieze_corr 52b4397   final     +0.410  0          -0.120   0     0                              0.651 mm2, flat 50.0%
+22  frieze_corr 52b4397   final     +0.410  0          +0.051   0     0                              0.651 mm2, flat 50.0%
 === =========== ========= ========= ======= ========== ======== ===== ============================== ======================
 
 "working" is the RTL of the working tree after 9bb01f0, with the array and
@@ -143,6 +143,10 @@ reads -0.355 ns, and 24 SRAM data inputs still exceed their slew limit
 (its ``timing`` group only, on the routed databases; drc and lvs were not
 run on them).
 
+Runs 20, 21 and 22 take the RTL of run 19 (52b4397). Their flow and ECO
+stage are those of commits db278fe (run 20), 078e6bd (run 21) and 62c5b16
+(run 22).
+
 Runs 21 and 22 keep run 20's route and change only the ECO stage, whose
 sessions now read sign-off's own parasitics, one SPEF a corner
 (``eco_parasitics.rst``). Run 21 met functional setup (+0.410 ns) and
@@ -150,17 +154,27 @@ every electrical limit, and missed one shift hold path at the fast corner
 by 0.120 ns. Run 22 closed it with one more delay cell at that chain head.
 Its full sign-off passes every check but the ``routing`` tool row, and its
 rows are sign-off's, drc and lvs included.
+
 Release 1.0 (``release.rst``) rebuilt both levels from a clean clone to
 the same databases byte for byte and ran ``make signoff`` with
 ``--release`` on commit c39a10d: the array passes, and the top fails only
 that ``routing`` item. On a new machine, ``make gds`` rebuilt both levels
 from nothing to run 22's databases again, byte for byte
-(``release.rst``, "Rebuild on a new machine").
+(``release.rst``, "Rebuild on a new machine"). Release 1.1, on commit
+63d85c8 and the same databases, gave the same verdicts. Sign-off's drc with
+the kit's extra rules, which a release of this die leaves out, then passed
+on its GDS in ``make drc-extra``.
 
-Records: ``release.rst`` (release 1.0), ``eco_parasitics.rst`` (runs 21 and 22), ``receiver_capture.rst`` (runs 19 and 20), ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
+Records: ``release.rst`` (releases 1.0 and 1.1, extra DRC rules),
+``eco_parasitics.rst`` (runs 21 and 22), ``receiver_capture.rst`` (runs 19
+and 20), ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
 (run 5), ``floorplan_check.rst`` (run 7), ``array_route.rst`` (run 8),
-``top_clock_tree.rst`` (runs 9 and 10), ``imaging_pipeline.rst`` (runs 10 and 12),
-``top_signoff_first.rst`` (runs 12 and 14), ``top_run18.rst`` (runs 16 and 18),
-``rtl_freeze.rst``, ``scan_shift.rst``, ``flat_timing.rst``, ``gds.rst``, ``ci_time.rst`` (time of the checks of every landing). Pictures of runs 5 and 7: ``corr_array_placed.png``,
-``frieze_corr_placed.png``; of runs 8 and 10: ``corr_array_routed.png``,
-``frieze_corr_routed.png``.
+``top_clock_tree.rst`` (runs 9 and 10), ``imaging_pipeline.rst`` (runs 10
+and 12), ``top_signoff_first.rst`` (runs 12 and 14), ``top_run18.rst``
+(runs 16 and 18), ``rtl_freeze.rst``, ``scan_shift.rst``,
+``flat_timing.rst``, ``gds.rst``, ``ci_time.rst`` (time of the checks of
+every landing).
+
+The placed pictures are of runs 5 and 7 (``corr_array_placed.png``,
+``frieze_corr_placed.png``). ``frieze_corr_routed.png`` shows run 22, and
+``corr_array_routed.png`` shows the array of run 11.

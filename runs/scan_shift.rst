@@ -18,7 +18,8 @@ chain take the first bit half a cycle later and the next rising register half
 a cycle after that. Such a chain is one cycle shorter than its register count.
 Lockup latches add no cycle.
 
-The chains of the last routed run (``6_final.v`` of ``frieze_corr`` and
+The chains of routed run 10, the last routed top when the script was
+written, with the routed array (``6_final.v`` of ``frieze_corr`` and
 ``corr_array``), as the script printed them:
 
 ===== ========= ==== ===== ==== ======= ============== ======
@@ -42,6 +43,11 @@ longest chain) for 6966 cycles::
   PASS scan shift: 4644-bit pattern through chains of 2320, 2321, 2322 and 2320 cycles
 
 The run took 44 s, nearly all of it spent building the simulator.
+
+The later tops have more registers on each chain. The check passed on run
+18 with chains of 2,358 to 2,360 cycles (``top_run18.rst``) and on run 22,
+the final chip, with chains of 2,373 to 2,375 cycles in
+``make check-routed`` (``release.rst``).
 
 Failures
 --------

@@ -91,12 +91,12 @@ the divider: the kit buffer ``u_dl_clock_buffer`` of the RTL was taken out
 by the flow's buffer removal ahead of placement.
 
 =========================================== ===========
-change, tried on the run 9b database         dl_data[6]
+change, tried on the run 9b database        dl_data[6]
 =========================================== ===========
-as built                                     -0.662 ns
-output registers sg13g2_sdfrbpq_2            -0.236 ns
-and sg13g2_buf_4 before the dl_clk pad       -0.212 ns
-and sg13g2_buf_16 before each data pad       -0.238 ns
+as built                                    -0.662 ns
+output registers sg13g2_sdfrbpq_2           -0.236 ns
+and sg13g2_buf_4 before the dl_clk pad      -0.212 ns
+and sg13g2_buf_16 before each data pad      -0.238 ns
 =========================================== ===========
 
 Run 10a, the top on the routed array's views, kept ``u_dl_clock_buffer`` (``set_dont_touch`` ahead of the buffer
@@ -107,11 +107,11 @@ then delayed by hand, as the data cannot come earlier: a delay cell ahead of
 alone.
 
 =========================================== =========== ===========
-forwarded clock, run 10a tree                setup, slow hold, slow
+forwarded clock, run 10a tree               setup, slow hold, slow
 =========================================== =========== ===========
-buffer only                                  -0.158 ns   n/r
-sg13g2_dlygate4sd1_1 ahead of the buffer     -0.001 ns   +7.61 ns
-sg13g2_dlygate4sd3_1 ahead of the buffer     +0.383 ns   +7.19 ns
+buffer only                                 -0.158 ns   n/r
+sg13g2_dlygate4sd1_1 ahead of the buffer    -0.001 ns   +7.61 ns
+sg13g2_dlygate4sd3_1 ahead of the buffer    +0.383 ns   +7.19 ns
 =========================================== =========== ===========
 
 The tree hook now puts sg13g2_dlygate4sd3_1 there (run 10b), after which
@@ -188,4 +188,5 @@ The report of the final stage also lists slew above the SDC's 1.0 ns at the
 output pads' own pins (3.75 ns at 10 pF, the case of the pads' Liberty
 limits) and 2.85 ns on the net into the ``rx_clk`` mux's select pin and
 its antenna diodes, a long net since the mux moved to the west pads, which
-repair did not buffer. The picture is ``frieze_corr_routed.png``.
+repair did not buffer. ``frieze_corr_routed.png`` was first made from this
+run. The picture committed now is of run 22.

@@ -7,22 +7,20 @@ mode for the downlink registers, and in the shift and capture modes for the
 paths between the clock trees that ``test_mode`` joins. They differ only in
 how the test ports are timed.
 
-=========================== ===================== =====================
-sign-off item               run 16                run 18
-=========================== ===================== =====================
-test ports timed from       registers' mean clock pad edge
-                            arrival
-setup, func, slow           +0.208 ns             -0.453 ns
-hold, func, fast            +0.025 ns             +0.052 ns (flat)
-sdc (port budgets)          4 fail                pass
-recovery, shift, slow       -4.92 ns              -2.14 ns
-setup, capture, slow        -4.92 ns              -1.40 ns
-hold, shift and capture     -0.069 ns             -2.49 ns (one register)
-electrical, grid, rtl,      pass                  pass
-crossings, structure, equiv
-bench, gatesim, mutants,    pass                  pass
-coverage, power, ir
-=========================== ===================== =====================
+================================================== ===================== =====================
+sign-off item                                      run 16                run 18
+================================================== ===================== =====================
+test ports timed from                              registers' mean clock pad edge
+                                                   arrival
+setup, func, slow                                  +0.208 ns             -0.453 ns
+hold, func, fast                                   +0.025 ns             +0.052 ns (flat)
+sdc (port budgets)                                 4 fail                pass
+recovery, shift, slow                              -4.92 ns              -2.14 ns
+setup, capture, slow                               -4.92 ns              -1.40 ns
+hold, shift and capture                            -0.069 ns             -2.49 ns (one register)
+electrical, grid, rtl, crossings, structure, equiv pass                  pass
+bench, gatesim, mutants, coverage, power, ir       pass                  pass
+================================================== ===================== =====================
 
 Run 16 met the functional mode but broke sign-off's port budgets, which
 hold the test ports to the pad edge (``sdc``: "[3.225, 19.23] ns against the
@@ -49,7 +47,8 @@ budgets. The next run is to build the ``rx_clk`` tree of the capture
 registers from the pad with the fewest levels (the registers sit beside the
 pads), drive the falling-edge registers from an inverter at the root of
 that tree rather than at its leaves, and keep the capture-mode hold pass off
-the ``rx_sample`` inputs, which carry no scan data.
+the ``rx_sample`` inputs, which carry no scan data. Run 19 built such a
+capture tree, with the RTL of commit 52b4397 (``receiver_capture.rst``).
 
 Own checks on run 18: scan shift passes on all four chains (2,358 to 2,360
 cycles), the signal layers pass, flat timing fails on the same input path

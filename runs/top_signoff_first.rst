@@ -70,4 +70,6 @@ each scan chain on a ``core_clk`` register. The input delays of the
 registers' clock arrives about 3.4 ns after the ``rx_clk`` pad, against
 1.0 ns of input hold, and the falling-edge registers' branch is 0.87 ns
 later again. A shorter ``rx_clk`` tree at the west pads is the fix that
-these figures call for, and it is not made yet.
+these figures call for. It was made later, in run 19, with the capture
+registers beside their pads on a tree of their own
+(``receiver_capture.rst``).
