@@ -55,3 +55,23 @@ view rule named ``$@``, which in a grouped-target rule is one file, and
 the views of the placed array have a clock tree path of zero at every
 corner, which the check had not allowed. Both were fixed before the
 timed run.
+
+Top's checks side by side
+-------------------------
+
+After the top is placed, its early sign-off and its macro and grid checks
+ran one after the other (97 s from the end of detailed placement to the
+end of the run of commit e85cd00). They now run side by side, beside the
+floorplan check. A fresh clone of commit 1298d3f passed ``.ci/run`` in
+936 s, with 62 s after detailed placement, beside the single-threaded
+antenna deck of ``make antenna-strict``. Its flow reached the end of the
+top's placement 43 s later than the run of e85cd00 (873 s against 830 s),
+since global placement and resizing shared the machine.
+
+=========================================== ========== ==========
+fresh clone, this machine                   e85cd00    1298d3f
+=========================================== ========== ==========
+start to the top's detailed placement       830 s      873 s
+detailed placement to the end               97 s       62 s
+``.ci/run``                                 927 s      936 s
+=========================================== ========== ==========

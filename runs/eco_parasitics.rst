@@ -119,4 +119,5 @@ the same array, routed top and ECO databases byte for byte (md5 of the
 array bbee2d54, of the routed top bbc67204, of the ECO's result c8261033).
 
 Unchecked here: the kit's extra DRC rules, which run on their own
-(``make drc-extra``).
+(``make drc-extra``). They later passed on release 1.1's GDS, streamed from
+these databases (``release.rst``, "Extra DRC rules, third run").
