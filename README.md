@@ -11,36 +11,31 @@ sends both to the instrument computer. It is built in IHP SG13G2 at
 
 <img src="runs/frieze_corr_routed.png" width="420" alt="frieze_corr routed: pad ring, corr_array on the west, accumulator and table SRAMs in the middle column, eight G-matrix SRAMs on the east">
 
-**Status: not signed off.** `corr_array` is signed off and recorded: its
-routed block (run 11, rebuilt byte for byte since) gives SIGNOFF PASS, drc
-and lvs on its GDS included. The routed top of run 22, with the bench of releases 1.0 and 1.1, passes
-every check of its sign-off, drc, lvs and levels included, and every own check of the
-routed chip. One item stays open: sign-off's `routing` check counts the 48
-signal ports, whose pins are the kit's bond pads on TopMetal2, as signal
-wiring above TopMetal1. That is a fault of the check ('tool:' row in
+**Status: not signed off.** `corr_array` is signed off: its routed block
+(run 11, rebuilt byte for byte since) gives SIGNOFF PASS, drc and lvs on
+its GDS included. The routed top (run 22), in the sign-off of
+release 1.1, passes every check but one, and every own check of the routed
+chip. The open item is
+sign-off's `routing` check, which counts the 48 signal ports as signal
+wiring above TopMetal1, because their pins are the kit's bond pads on
+TopMetal2. That is a fault of the check (a 'tool:' row in
 `signoff/pending`), and `scripts/signal_layers.py` stands in: no routed
-signal wire is above TopMetal1. Because only SIGNOFF PASS is signed off,
-the chip is not signed off while that row stands. Release 1.0 is commit
-c39a10d: `make signoff SIGNOFF_FLAGS=--release` in a clean clone gave
-SIGNOFF PASS for `corr_array`, and for the top every check but that
-`routing` item, with every own check passing (`runs/release.rst`). On a
-new machine, `make gds` rebuilt both levels from nothing to the same
-databases byte for byte, and a full sign-off there found a fault in the
-testbench's model (a snapshot sent across a restart), now fixed, with the
-functional checks passing again on the same databases
-(`runs/release.rst`, "Rebuild on a new machine"). Release 1.1 is commit
-63d85c8, with that fix: its `make signoff SIGNOFF_FLAGS=--release` gave
-SIGNOFF PASS for `corr_array` and, for the top, every check but the same
-`routing` item, with every own check passing. Sign-off's drc with the
-kit's extra rules, which a release of this die leaves out, later passed on
-release 1.1's GDS with no counted marker. CI took 1,391 s on commit
-6f13c85, over its 20 minutes; `make check` now runs the array's checks, the
-model tests and the four-state check beside the top's flow and skips the
-flow's metrics reports, which no check reads (the placed databases are the
-same byte for byte; `runs/ci_time.rst`). `.ci/run` in a fresh clone with an empty HOME then
-passed in 1,030 s on commit ec6ed6e and in 927 s on commit e85cd00, on
-this machine shared with DRC runs of four and three processes. It runs the bench and mutants (9 min)
-beside the flow through placement.
+signal wire is above TopMetal1. Only SIGNOFF PASS is signed off, so the
+chip is not signed off while that row stands.
+
+Releases (`runs/release.rst`):
+
+| release | commit | result |
+|---|---|---|
+| 1.0 | c39a10d | `make signoff SIGNOFF_FLAGS=--release` in a clean clone: SIGNOFF PASS for `corr_array`; for the top every check but `routing`, every own check passing |
+| 1.1 | 63d85c8 | the same verdicts on the same databases, with a fault of the testbench's model fixed (a snapshot sent across a restart), found when `make gds` rebuilt both levels byte for byte on a new machine |
+| after 1.1 | 63d85c8 | sign-off's drc with the kit's extra rules, which a release of this die leaves out, passes on release 1.1's GDS (`make drc-extra`, 9 h) |
+
+CI runs `make check` (`.ci/run`): the bench and mutants beside the flow
+through placement, early sign-off of both levels, and the floorplan, scan
+and four-state checks. A fresh clone with an empty HOME passed in 927 s
+(commit e85cd00) and 936 s (commit 1298d3f) on this machine
+(`runs/ci_time.rst`).
 
 ## Targets
 
