@@ -250,7 +250,7 @@ check-flow:
 	$(MAKE) -j 3 --output-sync=target check-model check-four-state check-placed check-floorplan SKIP_REPORT_METRICS=1
 
 check-model:
-	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_view_corners.py
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_view_corners.py tests/test_antenna_ratios.py
 
 check-bench:
 	signoff run signoff/corr_array.toml --only lock,design --out $(SIGNOFF_CI)/corr_array_design
@@ -327,7 +327,7 @@ antenna-strict: gds
 	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(CURDIR)/$(FRIEZE_CORR_RESULTS)/6_final.gds \
 	  -rd topcell=frieze_corr -rd report=$(CURDIR)/$(ANTENNA_STRICT)/antenna.lyrdb \
 	  -rd threads=$(SIGNOFF_CORES) > $(ANTENNA_STRICT)/klayout.log 2>&1
-	python3 scripts/drc_markers.py $(ANTENNA_STRICT)/antenna.lyrdb
+	python3 scripts/antenna_ratios.py $(ANTENNA_STRICT)/antenna.lyrdb
 
 # hand-off views of both levels
 -include flow/views.mk
