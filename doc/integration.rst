@@ -154,3 +154,9 @@ Integration must know the following about the delivered block.
 * The kit's extra DRC rules, which a release of this size leaves out, are
   not part of the sign-off run. Run on their own (``make drc-extra``) on
   release 1.1's GDS, they passed with no counted marker in about nine hours.
+* The kit's antenna deck, made stricter so that a diode counts only from
+  the layer that joins it (``make antenna-strict``), finds ten gates on the
+  top's GDS at cumulative ratios of 200.3 to 204.4 against 200, within the
+  allowance of 220 that sign-off's notes on the kit give. Two are the write
+  data inputs ``A_DIN[47]`` and ``A_DIN[16]`` of G-matrix SRAMs 0 to 2
+  (``runs/antenna_strict.rst``).
