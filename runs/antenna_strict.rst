@@ -1,0 +1,72 @@
+Antennas in the top's GDS
+=========================
+
+Sign-off's ``antenna`` check reads the database by the technology LEF's
+rules, and sees the array and the SRAMs only through their abstracts. The
+array's abstract states no antenna values, so the flow puts an
+``sg13g2_antennanp`` beside each array input and each gate that the array
+drives (``flow/frieze_corr/array_antennas.tcl``). The kit's own antenna
+deck counts a net as protected once any diode is joined to it, even by a
+higher metal than the one being etched, so it passes most faults of that
+kind.
+
+``make antenna-strict`` runs a copy of the kit's ``antenna.drc``, changed
+at run time, on the top's GDS (release 1.1's, md5 bdde0598). Each layer's
+metal then counts only while no diode is joined at that layer, and every
+gate is held to the kit's ratio of 200 without a diode. Sign-off's notes
+on the kit allow a ratio of up to 220 in this count. ``scripts/antenna_ratios.py``
+takes each gate's worst cumulative ratio from the report, lists those at
+or over 200, and fails a gate above 220 or any other antenna marker.
+
+Deep mode
+---------
+
+The deck's default deep mode ran on 4 threads from 14:53 to 16:42 UTC
+(1 h 49 min, 4.5 GB), one thread for most of it. It marked 10 gates, each
+on every layer from the one where its ratio reached 200::
+
+  antenna.lyrdb: 31 rules, 10 gates at or over the kit's ratio of 200
+    allowed   204.4 Ant.b_Metal3 gate (2729.835,1070.15;2729.835,1071.135;...)
+    allowed   204.4 Ant.b_Metal3 gate (2729.835,1072.175;2729.835,1072.735;...)
+    allowed   201.7 Ant.b_Metal5 gate (2311.035,680.635;2311.035,681.195;...)
+    allowed   201.7 Ant.b_Metal5 gate (2311.035,682.235;2311.035,683.22;...)
+    allowed   201.7 Ant.b_Metal5 gate (2311.035,548.37;2311.035,548.93;...)
+    allowed   201.7 Ant.b_Metal5 gate (2311.035,546.345;2311.035,547.33;...)
+    allowed   200.4 Ant.b_Metal4 gate (69.07,1149.71;69.07,1150.45;...)
+    allowed   200.4 Ant.b_Metal4 gate (68.81,1151.18;68.81,1152.18;...)
+    allowed   200.3 Ant.b_Metal4 gate (68.11,892.67;68.11,893.41;...)
+    allowed   200.3 Ant.b_Metal4 gate (67.85,894.14;67.85,895.14;...)
+  PASS: no gate over a metal ratio of 220
+
+================================ ======= ===================================================
+gates                            ratio   net
+================================ ======= ===================================================
+G-matrix SRAM 2, x 2,729.9 um    204.4   ``A_DIN[47]`` of G-matrix SRAMs 1 and 2
+                                         (``u_core/u_imaging/net5828``), Metal3 184.6
+G-matrix SRAMs 0 and 1,          201.7   ``A_DIN[16]`` of G-matrix SRAMs 0 and 1
+x 2,311.1 um                             (``u_core/u_imaging/net5930``), Metal3 124.7
+beside the bond pads of          200.4   Metal4 197.7 alone
+``rx_sample[1]`` and ``[4]``
+================================ ======= ===================================================
+
+The first two are gates of the SRAMs' input registers. The write data of
+the G-matrix SRAMs is shared by the SRAMs of a pair, and these two nets
+run on Metal3 between them with no diode below the layer that reaches
+their driver. The kit's SRAM LEF gives each of these pins a gate area of
+0.20085 um2, the area of the two gates marked, yet the flow's
+``check_antennas`` and sign-off's ``antenna`` check passed both nets. The
+cause of that difference was not traced.
+
+The last two lie 0.8 um west of the bond pads of two receiver inputs, at x
+68 to 69 um. The streamed GDS holds no Activ or GatPoly there: only the
+seal ring's outline, the metal fill (datatype 22) and the bond pad's edge.
+
+Whether those two are gates of the pads' own input stages, placed by the
+deep mode's hierarchy at the wrong place, or an artifact of that mode, was
+not settled. A run of the same deck in flat mode was started at 16:47 UTC
+to decide it.
+
+All ten gates are within the allowance, so ``make antenna-strict`` passes
+on this GDS and the routed database was not changed. The two SRAM nets
+are the ones to give a diode beside their SRAM pins if the database is
+routed again.
