@@ -72,6 +72,7 @@ bench of commit 63d85c8, run by sign-off on run 22's databases.
 | mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20; array pass | sign-off `mutants` | 63d85c8 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
 | GDS | seal ring and fill, no DRC or LVS error | drc (main rules and density) and lvs pass at both levels; the kit's extra rules pass on the top's GDS (863 rules, 9 h 4 min) | sign-off `drc`, `lvs`, run 22; `make drc-extra` on release 1.1's GDS, run 22's databases (`runs/release.rst`) | 62c5b16 |
+| antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 10 gates at cumulative ratios of 200.3 to 204.4, within its allowance of 220 | sign-off `antenna`, run 22; `make antenna-strict` on release 1.1's GDS (`runs/antenna_strict.rst`) | 62c5b16 |
 
 ## Closed and open
 
