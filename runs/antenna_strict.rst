@@ -61,10 +61,17 @@ The last two lie 0.8 um west of the bond pads of two receiver inputs, at x
 68 to 69 um. The streamed GDS holds no Activ or GatPoly there: only the
 seal ring's outline, the metal fill (datatype 22) and the bond pad's edge.
 
-Whether those two are gates of the pads' own input stages, placed by the
-deep mode's hierarchy at the wrong place, or an artifact of that mode, was
-not settled. A run of the same deck in flat mode was started at 16:47 UTC
-to decide it.
+Their two gate shapes in each pair (0.13 by 0.74 um and 0.13 by 1.0 um,
+1.47 um apart) are those of a standard cell's input, as at the SRAM
+registers, so these are most likely gates of the receiver path placed at
+the wrong spot by the deep mode's hierarchy. A clip of the west pads and
+their capture registers (x 0 to 400 um, y 850 to 1,230 um, both pads and
+both ``rx_sample_p2c`` nets whole) gives no marker near the bond pads in
+either deep or flat mode. It marks only one flip-flop input whose driver
+the clip cuts off, which says nothing about the chip. The two gates were
+not identified. A flat run of the whole GDS, started at 16:47 UTC, was
+still in its first rule (``Ant.a``) after 30 minutes on one thread at
+9 GB, against 1.6 minutes in deep mode, and has no result here.
 
 All ten gates are within the allowance, so ``make antenna-strict`` passes
 on this GDS and the routed database was not changed. The two SRAM nets
