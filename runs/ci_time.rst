@@ -68,6 +68,9 @@ antenna deck of ``make antenna-strict``. Its flow reached the end of the
 top's placement 43 s later than the run of e85cd00 (873 s against 830 s),
 since global placement and resizing shared the machine.
 
+A fresh clone of commit 96389d8 (the antenna report check added to the
+model tests) passed in 867 s, beside the flat antenna run on one thread.
+
 =========================================== ========== ==========
 fresh clone, this machine                   e85cd00    1298d3f
 =========================================== ========== ==========

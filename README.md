@@ -34,7 +34,8 @@ Releases (`runs/release.rst`):
 CI runs `make check` (`.ci/run`): the bench and mutants beside the flow
 through placement, early sign-off of both levels, and the floorplan, scan
 and four-state checks. A fresh clone with an empty HOME passed in 927 s
-(commit e85cd00) and 936 s (commit 1298d3f) on this machine
+(commit e85cd00), 936 s (commit 1298d3f) and 867 s (commit 96389d8) on
+this machine
 (`runs/ci_time.rst`).
 
 ## Targets
