@@ -109,6 +109,13 @@ arrives 1.763 ns after the edge against 3.338 ns at the launching register.
 At the fast corner the downlink outputs are the tightest setup paths
 (``dl_data[7]``, +1.258 ns).
 
+Sign-off times the top alone, on the array's Liberty view, and reads the
+same path at +0.410 ns. The two extractions differ. Sign-off extracts with
+its own via resistances and scales the rules' single model by corner
+(wire capacitance times 1.12 at slow and 0.88 at fast), while this run
+reads the platform's nominal extraction at both corners, so its slow-corner
+slack is the larger (``eco_parasitics.rst``, "Cause").
+
 The tightest hold path of run 22 at the slow corner is a pad input into its
 I capture register (``rx_sample[15]`` to ``in_phase[15]``, +0.211 ns). At
 the fast corner two paths share the worst hold slack (+0.050 ns), the
