@@ -93,14 +93,22 @@ the hand-off views (`make views`) and the bus plan (`doc/bus_plan.rst`).
 
 Open, in `signoff/pending`: the `routing` check's count of the bond pads
 (a 'tool:' row; `scripts/signal_layers.py` stands in); nothing else.
-Closed since release 1.1: the kit's extra DRC rules on the top run on their
-own (`make drc-extra`), because a release of a die this size leaves them
-out, and sign-off's drc with them passed on release
-1.1's GDS: 863 rules, no counted marker (the 875 `Pad.fR` markers of the
-kit's bond pad against its I/O cell are noted and not counted), in 9 h 4
-min, the well and front-end group alone taking 8 h 44 min on one thread
-(`runs/release.rst`, "Extra DRC rules, third run"). Two earlier runs were
-ended before that group finished.
+
+Listed weaknesses, within their limits: the stricter antenna deck
+(`make antenna-strict`) finds ten gates at cumulative ratios of 200.3 to
+204.4 against the kit's 200, within the allowance of 220. Six are the
+write-data inputs of G-matrix SRAMs 0 to 2 on two nets, which should get a
+diode beside the SRAM pins if the top is routed again. The other four were
+reported beside two receiver bond pads, where the layout has no gate, and
+were not identified (`runs/antenna_strict.rst`).
+
+Closed since release 1.1: sign-off's drc with the kit's extra rules, which
+a release of a die this size leaves out, passed on release 1.1's GDS
+(`make drc-extra`): 863 rules, no counted marker (the 875 `Pad.fR` markers
+of the kit's bond pad against its I/O cell are noted and not counted), in
+9 h 4 min, the well and front-end group alone taking 8 h 44 min on one
+thread (`runs/release.rst`, "Extra DRC rules, third run"). Two earlier runs
+were ended before that group finished.
 
 ## Use
 
