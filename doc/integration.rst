@@ -157,6 +157,6 @@ Integration must know the following about the delivered block.
 * The kit's antenna deck, made stricter so that a diode counts only from
   the layer that joins it (``make antenna-strict``), finds ten gates on the
   top's GDS at cumulative ratios of 200.3 to 204.4 against 200, within the
-  allowance of 220 that sign-off's notes on the kit give. Two are the write
-  data inputs ``A_DIN[47]`` and ``A_DIN[16]`` of G-matrix SRAMs 0 to 2
-  (``runs/antenna_strict.rst``).
+  allowance of 220 that sign-off's notes on the kit give. Six are on the write
+  data inputs ``A_DIN[47]`` and ``A_DIN[16]`` of G-matrix SRAMs 0 to 2, and
+  four on one sample net inside the array (``runs/antenna_strict.rst``).

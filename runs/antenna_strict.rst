@@ -45,8 +45,8 @@ G-matrix SRAM 2, x 2,729.9 um    204.4   ``A_DIN[47]`` of G-matrix SRAMs 1 and 2
                                          (``u_core/u_imaging/net5828``), Metal3 184.6
 G-matrix SRAMs 0 and 1,          201.7   ``A_DIN[16]`` of G-matrix SRAMs 0 and 1
 x 2,311.1 um                             (``u_core/u_imaging/net5930``), Metal3 124.7
-beside the bond pads of          200.4   Metal4 197.7 alone
-``rx_sample[1]`` and ``[4]``
+array, ``sample_bits[20]`` of     200.4   ``D`` of both registers (array net ``net482``),
+rows 12 and 13                           Metal4 197.7
 ================================ ======= ===================================================
 
 The first two are gates of the SRAMs' input registers. The write data of
@@ -57,23 +57,23 @@ their driver. The kit's SRAM LEF gives each of these pins a gate area of
 ``check_antennas`` and sign-off's ``antenna`` check passed both nets. The
 cause of that difference was not traced.
 
-The last two lie 0.8 um west of the bond pads of two receiver inputs, at x
-68 to 69 um. The streamed GDS holds no Activ or GatPoly there: only the
-seal ring's outline, the metal fill (datatype 22) and the bond pad's edge.
-
-Their two gate shapes in each pair (0.13 by 0.74 um and 0.13 by 1.0 um,
-1.47 um apart) are those of a standard cell's input, as at the SRAM
-registers, so these are most likely gates of the receiver path placed at
-the wrong spot by the deep mode's hierarchy. A clip of the west pads and
-their capture registers (x 0 to 400 um, y 850 to 1,230 um, both pads and
-both ``rx_sample_p2c`` nets whole) gives no marker near the bond pads in
-either deep or flat mode. It marks only one flip-flop input whose driver
-the clip cuts off, which says nothing about the chip. The two gates were
-not identified. A flat run of the whole GDS, started at 16:47 UTC, was
-still in its first rule (``Ant.a``) after 30 minutes on one thread at
-9 GB, against 1.6 minutes in deep mode, and has no result here.
+The deep mode reported the last four gates at x 68 to 69 um, beside the
+bond pads of two receiver inputs, where the streamed GDS holds no Activ or
+GatPoly. They lie inside the array, and the deep mode wrote them in the
+array cell's own coordinates. A clip of the chip (x 0 to 700 um, y 600 to
+1,500 um), run in both modes, showed the shift: a gate that the flat mode
+places at (525.8, 1,002.4) um the deep mode places at (35.7, 299.3) um,
+short by exactly the array's origin in the die (490.08, 703.08) um. At the array's
+coordinates the four gates are the ``D`` inputs of ``sample_bits[20]`` in
+rows 12 and 13 (``sg13g2_sdfrbpq_1``), one net from the sample trunk to
+both rows, whose ratio comes from Metal4 alone (197.7). The array's own sign-off passed its
+``antenna`` check. Ratios in a clip are not the chip's, because the clip
+cuts nets, and a flat run of the whole GDS, started at 16:47 UTC, was
+still in its first rule (``Ant.a``) after 30 minutes on one thread at 9 GB
+against 1.6 minutes in deep mode, so it gives no result here.
 
 All ten gates are within the allowance, so ``make antenna-strict`` passes
 on this GDS and the routed database was not changed. The two SRAM nets
-are the ones to give a diode beside their SRAM pins if the database is
-routed again.
+are the ones to give a diode beside their SRAM pins if the top is routed
+again, and the array's trunk net the same beside its row registers if the
+array is.

@@ -98,9 +98,9 @@ Listed weaknesses, within their limits: the stricter antenna deck
 (`make antenna-strict`) finds ten gates at cumulative ratios of 200.3 to
 204.4 against the kit's 200, within the allowance of 220. Six are the
 write-data inputs of G-matrix SRAMs 0 to 2 on two nets, which should get a
-diode beside the SRAM pins if the top is routed again. The other four were
-reported beside two receiver bond pads, where the layout has no gate, and
-were not identified (`runs/antenna_strict.rst`).
+diode beside the SRAM pins if the top is routed again. The other four are inside the
+array, on one net from the sample trunk to rows 12 and 13, reported by the
+deck's deep mode in the array's own coordinates (`runs/antenna_strict.rst`).
 
 Closed since release 1.1: sign-off's drc with the kit's extra rules, which
 a release of a die this size leaves out, passed on release 1.1's GDS
