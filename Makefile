@@ -315,7 +315,8 @@ drc-extra: gds
 
 # Antennas across the array's edge. Sign-off reads the array's abstract, which has no antenna
 # values, and the kit's antenna deck counts a diode that only a higher metal joins. This copy of
-# the deck, made at run time, counts a layer's metal only while no diode is joined yet.
+# the deck, made at run time, counts a layer's metal only while no diode is joined yet. Its deep
+# mode writes a gate on a net inside the array in the array's own coordinates.
 KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_STRICT = build/antenna_strict
 .PHONY: antenna-strict
