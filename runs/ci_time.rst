@@ -69,7 +69,8 @@ top's placement 43 s later than the run of e85cd00 (873 s against 830 s),
 since global placement and resizing shared the machine.
 
 A fresh clone of commit 96389d8 (the antenna report check added to the
-model tests) passed in 867 s, beside the flat antenna run on one thread.
+model tests) passed in 867 s, beside the flat antenna run on one thread,
+and one of commit 276fc31 (documents since) in 864 s.
 
 =========================================== ========== ==========
 fresh clone, this machine                   e85cd00    1298d3f
