@@ -160,3 +160,7 @@ Integration must know the following about the delivered block.
   allowance of 220 that sign-off's notes on the kit give. Six are on the write
   data inputs ``A_DIN[47]`` and ``A_DIN[16]`` of G-matrix SRAMs 0 to 2, and
   four on one sample net inside the array (``runs/antenna_strict.rst``).
+  ``check_antennas``, which sign-off's ``antenna`` runs, reads the SRAM
+  nets about 10 points lower, since it counts no metal inside the SRAM's
+  pin. A chip-level antenna check should read the SRAM's GDS, or add the
+  ``ANTENNAPARTIALMETALAREA`` of its LEF.

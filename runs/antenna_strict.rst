@@ -41,21 +41,43 @@ on every layer from the one where its ratio reached 200::
 ================================ ======= ===================================================
 gates                            ratio   net
 ================================ ======= ===================================================
-G-matrix SRAM 2, x 2,729.9 um    204.4   ``A_DIN[47]`` of G-matrix SRAMs 1 and 2
+G-matrix SRAM 2, x 2,729.9 um    204.4   ``A_DIN[47]`` of G-matrix SRAMs 0 to 3
                                          (``u_core/u_imaging/net5828``), Metal3 184.6
-G-matrix SRAMs 0 and 1,          201.7   ``A_DIN[16]`` of G-matrix SRAMs 0 and 1
+G-matrix SRAMs 0 and 1,          201.7   ``A_DIN[16]`` of G-matrix SRAMs 0 to 3
 x 2,311.1 um                             (``u_core/u_imaging/net5930``), Metal3 124.7
 array, ``sample_bits[20]`` of     200.4   ``D`` of both registers (array net ``net482``),
 rows 12 and 13                           Metal4 197.7
 ================================ ======= ===================================================
 
-The first two are gates of the SRAMs' input registers. The write data of
-the G-matrix SRAMs is shared by the SRAMs of a pair, and these two nets
-run on Metal3 between them with no diode below the layer that reaches
-their driver. The kit's SRAM LEF gives each of these pins a gate area of
+The first two are gates of the SRAMs' input registers. The write data
+goes to all eight G-matrix SRAMs, and after buffering each of these two
+nets joins the pin of SRAMs 0 to 3 from one ``sg13g2_buf_8``. They run on
+Metal3 between the SRAMs with no diode below the layer that reaches their
+driver. The kit's SRAM LEF gives each of these pins a gate area of
 0.20085 um2, the area of the two gates marked, yet the flow's
-``check_antennas`` and sign-off's ``antenna`` check passed both nets. The
-cause of that difference was not traced.
+``check_antennas`` and sign-off's ``antenna`` check (``check_antennas`` on
+the routed wires) passed both nets.
+
+``scripts/antenna_nets.tcl`` prints ``check_antennas -verbose`` for named
+nets. On run 22's final database it shows that the checker does count
+the driver's diffusion only from the layer that joins it, as the strict
+deck does: the required cumulative ratio is 200 up to Metal3 on
+``net5828`` and up to Metal5 on ``net5930``, and 56,544 above. The
+difference is in the metal counted. At the layers that the deck marked,
+the checker reads::
+
+  net5828  SRAM 2 A_DIN[47]  Metal3  cumulative 194.25  (deck 204.4)
+  net5930  SRAM 0 A_DIN[16]  Metal5  cumulative 191.54  (deck 201.7)
+
+Both fall short of the deck by the same 10.15 to 10.16 ratio points, about
+2.04 um2 of metal on a gate area of 0.20085 um2, on two nets whose routed
+wiring differs. A constant of that kind points to metal inside the SRAM,
+which the checker cannot see in the routed wires: the LEF declares
+1.794 um2 of it on Metal2 for each of these pins
+(``ANTENNAPARTIALMETALAREA``), 8.93 ratio points, and the rest (about
+0.25 um2) is not declared. That the checker leaves the declared area out
+is read from these figures, not from its source. Counted with the
+declared area, both nets would exceed 200 in the checker as well.
 
 The deep mode reported the last four gates at x 68 to 69 um, beside the
 bond pads of two receiver inputs, where the streamed GDS holds no Activ or

@@ -187,7 +187,8 @@ which it had not yet flushed, so its progress could not be read.
 Sign-off's ``routing`` check, tried again on run 22's final database
 (``--only routing``, 405 s), gave the same ``top_layer`` finding for the 48
 bond-pad ports, so its 'tool:' row stands. It was tried once more from
-14:42 UTC (472 s) with the same finding.
+14:42 UTC (472 s) and from 18:50 UTC (``build/signoff_routing_s8``, 414 s,
+sign-off 1.6d), each time with the same finding for the same 48 ports.
 
 The third run went on to the end: extra4 at 12:38 UTC after 26,279 s, and extra0 at
 14:03 UTC after 31,411 s (8 h 44 min), both flat on one thread, each with

@@ -34,8 +34,8 @@ Releases (`runs/release.rst`):
 CI runs `make check` (`.ci/run`): the bench and mutants beside the flow
 through placement, early sign-off of both levels, and the floorplan, scan
 and four-state checks. A fresh clone with an empty HOME passed in 927 s
-(commit e85cd00), 936 s (commit 1298d3f) and 867 s (commit 96389d8) on
-this machine
+(commit e85cd00), 936 s (commit 1298d3f), 867 s (commit 96389d8) and
+864 s (commit 276fc31) on this machine
 (`runs/ci_time.rst`).
 
 ## Targets
@@ -98,7 +98,11 @@ Listed weaknesses, within their limits: the stricter antenna deck
 (`make antenna-strict`) finds ten gates at cumulative ratios of 200.3 to
 204.4 against the kit's 200, within the allowance of 220. Six are the
 write-data inputs of G-matrix SRAMs 0 to 2 on two nets, which should get a
-diode beside the SRAM pins if the top is routed again. The other four are inside the
+diode beside the SRAM pins if the top is routed again. Sign-off's
+`antenna` (`check_antennas`) reads 194.3 and 191.5 on them: it counts the
+routed wires only, and both figures fall 10.2 points short of the deck's,
+about the metal that the SRAM's LEF declares inside each pin
+(`scripts/antenna_nets.tcl`). The other four are inside the
 array, on one net from the sample trunk to rows 12 and 13, reported by the
 deck's deep mode in the array's own coordinates (`runs/antenna_strict.rst`).
 
