@@ -34,8 +34,8 @@ Releases (`runs/release.rst`):
 CI runs `make check` (`.ci/run`): the bench and mutants beside the flow
 through placement, early sign-off of both levels, and the floorplan, scan
 and four-state checks. A fresh clone with an empty HOME passed in 927 s
-(commit e85cd00), 936 s (commit 1298d3f), 867 s (commit 96389d8) and
-864 s (commit 276fc31) on this machine
+(commit e85cd00), 936 s (commit 1298d3f), 867 s (commit 96389d8), 864 s
+(commit 276fc31) and 906 s (commit 8dde33e) on this machine
 (`runs/ci_time.rst`).
 
 ## Targets
