@@ -208,3 +208,41 @@ The kit's extra rules therefore pass on the top's GDS of release 1.1. The
 deep-mode run of the kit's maximal deck beside it did not finish. Since it
 repeats rules that sign-off's drc runs, the ``drc-maximal`` target and its
 marker count were taken out of the Makefile.
+
+Rebuild of commit d634728
+-------------------------
+
+Since release 1.1 the Makefile has changed (each ORFS call runs with
+``-j 1``, the array's views are checked for their corners as they are
+written, ``make check`` runs its steps side by side) and so have scripts
+and documents, but no RTL, constraint or flow hook. To show that the
+checkout still rebuilds the release, ``make signoff SIGNOFF_FLAGS=--release``
+ran on commit d634728 in a fresh clone whose ``build`` folder was a new,
+empty cache folder, with 8 threads, from 19:20 UTC.
+
+``make gds`` part of it built both levels from nothing by 23:02 UTC, and
+every database is again byte-identical to run 22:
+
+========================== ============ ==========================
+database                   md5          same as run 22
+========================== ============ ==========================
+array, final               bbee2d54     yes
+top, routed                bbc67204     yes
+top, final                 c8261033     yes
+========================== ============ ==========================
+
+The GDS files differ from release 1.1's in their bytes (top 5f9675c1
+against bdde0598, array baee3336 against ab32fec3) but not in content.
+KLayout's ``LayoutDiff`` with smart cell mapping found the same 475 cells
+in the top and 54 in the array, and no shape or instance in one file only.
+The same comparison did report differences between the top's final GDS
+and its GDS before seal ring and fill, so it is not blind. The byte
+differences are in the record headers and the order of records. The
+extra-rules drc above therefore stands for the rebuilt GDS as well.
+
+``corr_array``::
+
+  SIGNOFF PASS corr_array: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+
+``lock`` had nothing to compare against in the clone's folder, so it was
+not applicable there. ``signoff lock`` in the working checkout passes.
