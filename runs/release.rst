@@ -236,8 +236,9 @@ against bdde0598, array baee3336 against ab32fec3) but not in content.
 KLayout's ``LayoutDiff`` with smart cell mapping found the same 475 cells
 in the top and 54 in the array, and no shape or instance in one file only.
 The same comparison did report differences between the top's final GDS
-and its GDS before seal ring and fill, so it is not blind. The byte
-differences are in the record headers and the order of records. The
+and its GDS before seal ring and fill, so it is not blind. The files
+have equal sizes, so the byte differences must lie in the records' dates
+and their order, which was not examined further. The
 extra-rules drc above therefore stands for the rebuilt GDS as well.
 
 ``corr_array``::
