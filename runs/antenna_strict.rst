@@ -92,7 +92,12 @@ both rows, whose ratio comes from Metal4 alone (197.7). The array's own sign-off
 ``antenna`` check. Ratios in a clip are not the chip's, because the clip
 cuts nets, and a flat run of the whole GDS, started at 16:47 UTC, was
 still in its first rule (``Ant.a``) after 30 minutes on one thread at 9 GB
-against 1.6 minutes in deep mode, so it gives no result here.
+against 1.6 minutes in deep mode, so it gives no result here. A second
+flat run, with a limit of 5 h 30 min, took 39 minutes to read the layers,
+2 h 38 min for ``Ant.a`` and 35 s for ``Ant.c``, and was still on the
+cumulative ratio of Metal1, the first of its metal steps, at 15 GB when
+the limit ended it (klayout ignored the limit's TERM and was killed). It
+wrote no report, so the flat mode gives no whole-chip result.
 
 All ten gates are within the allowance, so ``make antenna-strict`` passes
 on this GDS and the routed database was not changed. The two SRAM nets
