@@ -247,3 +247,22 @@ extra-rules drc above therefore stands for the rebuilt GDS as well.
 
 ``lock`` had nothing to compare against in the clone's folder, so it was
 not applicable there. ``signoff lock`` in the working checkout passes.
+
+``frieze_corr``, from 23:16 UTC::
+
+  FAIL  routing      5 of 6 items passed, 1285 s
+          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
+  SIGNOFF FAIL frieze_corr (not signed off): 29 passed; failed: routing; not applicable: lock, frozen, rebuilt, faults
+  figures: ... synth_cells=29470 ... power_mw=82.03 period_ns=8.68 setup_slack_ns=0.40963 hold_slack_ns=0.051362
+
+Every other check passes, bench, coverage, gatesim and mutants included,
+and every figure equals release 1.1's (sample latency 4.24 rx cycles,
+readout latency 7 core cycles, readout 295, image 8,192). The own checks
+of the routed chip then passed: scan shift (chains of 2,373 to 2,375
+cycles), four-state reset, floorplan and flat utilization (50.0%), flat
+timing with clock arrivals and bus latencies, the array's views by corner,
+and signal layers of both levels. The whole run took 5 h 27 min
+(19,633 s), and it ended at 00:48 UTC with ``make`` failing on the
+``routing`` tool row alone, as release 1.1 did. Commit d634728 therefore
+rebuilds release 1.1's databases and verdicts, and the chip is not signed
+off for the same single reason.

@@ -30,6 +30,7 @@ Releases (`runs/release.rst`):
 | 1.0 | c39a10d | `make signoff SIGNOFF_FLAGS=--release` in a clean clone: SIGNOFF PASS for `corr_array`; for the top every check but `routing`, every own check passing |
 | 1.1 | 63d85c8 | the same verdicts on the same databases, with a fault of the testbench's model fixed (a snapshot sent across a restart), found when `make gds` rebuilt both levels byte for byte on a new machine |
 | after 1.1 | 63d85c8 | sign-off's drc with the kit's extra rules, which a release of this die leaves out, passes on release 1.1's GDS (`make drc-extra`, 9 h) |
+| rebuild | d634728 | `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: databases byte-identical to run 22, GDS equal in content, the same verdicts and figures as 1.1 (5 h 27 min) |
 
 CI runs `make check` (`.ci/run`): the bench and mutants beside the flow
 through placement, early sign-off of both levels, and the floorplan, scan
