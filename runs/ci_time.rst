@@ -72,7 +72,9 @@ A fresh clone of commit 96389d8 (the antenna report check added to the
 model tests) passed in 867 s, beside the flat antenna run on one thread,
 and one of commit 276fc31 (documents since) in 864 s. A fresh clone of
 commit 8dde33e (documents and a report script since) passed in 906 s,
-beside the flat antenna run on one thread.
+beside the flat antenna run on one thread. The landing check of commit
+abcefa5 reported CI passing in 1,042 s on its own host, which was not
+timed by step here.
 
 =========================================== ========== ==========
 fresh clone, this machine                   e85cd00    1298d3f

@@ -189,6 +189,11 @@ Sign-off's ``routing`` check, tried again on run 22's final database
 bond-pad ports, so its 'tool:' row stands. It was tried once more from
 14:42 UTC (472 s) and from 18:50 UTC (``build/signoff_routing_s8``, 414 s,
 sign-off 1.6d), each time with the same finding for the same 48 ports.
+A try at 01:07 UTC on 25 December (``build/signoff_routing_s9``, 436 s,
+sign-off 1.6d) gave the same finding again::
+
+  OPEN  routing      5 of 6 items passed, 436 s
+          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
 
 The third run went on to the end: extra4 at 12:38 UTC after 26,279 s, and extra0 at
 14:03 UTC after 31,411 s (8 h 44 min), both flat on one thread, each with

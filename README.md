@@ -37,7 +37,8 @@ through placement, early sign-off of both levels, and the floorplan, scan
 and four-state checks. A fresh clone with an empty HOME passed in 927 s
 (commit e85cd00), 936 s (commit 1298d3f), 867 s (commit 96389d8), 864 s
 (commit 276fc31) and 906 s (commit 8dde33e) on this machine
-(`runs/ci_time.rst`).
+(`runs/ci_time.rst`). The landing check of commit abcefa5 reported
+1,042 s on its own host.
 
 ## Targets
 
