@@ -229,12 +229,12 @@ bond: build/frieze_corr/final.odb scripts/bond_diagram.py
 	openroad -python -exit scripts/bond_diagram.py $< doc/bond_diagram.png doc/pads.rst
 
 # checks of every landing: model, bench and mutants, the flow through placement, early sign-off,
-# macros and supplies of the placed levels, and the floorplan and scan targets
+# macros and supplies of the placed levels, the floorplan targets, and the scan chains as stitched
 SIGNOFF_CI = build/signoff_ci
 SIGNOFF_CORES ?= 8
 
 .PHONY: check check-flow check-model check-bench check-placed check-placed-array check-placed-top check-placed-top-layout check-floorplan \
-  check-four-state signoff
+  check-chains check-four-state signoff
 # the top is placed on views of the placed array, as CI does; a later plain make rebuilds it on the
 # routed array's views
 check:
@@ -247,7 +247,8 @@ check:
 BENCH_CORES ?= 6
 
 check-flow:
-	$(MAKE) -j 3 --output-sync=target check-model check-four-state check-placed check-floorplan SKIP_REPORT_METRICS=1
+	$(MAKE) -j 3 --output-sync=target check-model check-four-state check-placed check-floorplan check-chains \
+	  SKIP_REPORT_METRICS=1
 
 check-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_view_corners.py tests/test_antenna_ratios.py
@@ -274,11 +275,15 @@ check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py build/frieze_corr/placed.odb build/corr_array/placed.odb \
 	  flow/frieze_corr/config.mk flow/corr_array/config.mk
 
+check-chains: place
+	scripts/scan_chains.sh build/frieze_corr/placed.odb build/corr_array/placed.odb
+
 check-four-state: synth
 	scripts/four_state.sh build/frieze_corr/synth.v build/corr_array/synth.v
 
 # the project's own checks of the routed chip: scan shift through every chain, four-state reset,
-# floorplan and flat utilization, flat timing with clock arrivals and bus latencies
+# floorplan and flat utilization, flat timing with clock arrivals and bus latencies, signal layers,
+# and the report of signal wire over the SRAMs
 ROUTED_NETLISTS = build/frieze_corr/results/base/6_final.v build/corr_array/results/base/6_final.v
 
 .PHONY: check-routed
@@ -292,6 +297,7 @@ check-routed: final
 	  $(filter %_typ.lib,$(CORR_ARRAY_VIEWS)) $(filter %_fast.lib,$(CORR_ARRAY_VIEWS))
 	openroad -python -exit scripts/signal_layers.py build/frieze_corr/final.odb TopMetal1
 	openroad -python -exit scripts/signal_layers.py build/corr_array/final.odb Metal5
+	openroad -python -exit scripts/wires_over_srams.py build/frieze_corr/final.odb > build/wires_over_srams.rpt
 
 # the whole sign-off, array first, then the own checks; each runs whatever the one before gave.
 # A release passes SIGNOFF_FLAGS=--release.

@@ -4,10 +4,15 @@ Bus plan
 Two buses cross the core and carry the latency bounds of the chip: the
 sample bus from the west pads into every row of the array, and the readout
 bus from the array's rows to the accumulator SRAMs. Both are registered at
-every station below, and neither crosses an SRAM, so neither needs Metal5
-or TopMetal1 over the memories, which stay with the power grid. Inside the
-array, which routes up to Metal5, the router puts part of both buses on
-Metal5.
+every station below, and no two stations of a bus face each other across an
+SRAM, so neither bus needs to cross the memories. As routed, both buses use
+Metal5 inside the array and at the top, and the top's segments into the
+array's entry register and into the SRAM read ports also use some TopMetal1
+(tables below). Four nets of the readout unit's logic, one of them a side
+input of a gate on the read-address path, cross accumulator SRAM 0 on
+TopMetal1 (0.21 mm each). They are among 38 signal nets of the top that
+cross an SRAM, with 9.6 mm of TopMetal1 and 1.7 mm of Metal5 in all
+(``scripts/wires_over_srams.py`` on run 22, ``runs/wires_over_srams.rpt``).
 The latencies in cycles are those that the chip testbench measures, on the
 RTL and on the routed netlist (sign-off's gate-level run). The delays and
 layers below are those of routed run 22 at the slow corner, from

@@ -106,7 +106,8 @@ Review of the receiver change
 One reviewer who had no part in the change read it against the
 requirements and worked it through on the tree database of run 19
 (placement parasitics) and on the RTL bench. Pairing, latency (4.00 to
-4.33 rx cycles, 4.22 measured), flags, the ``fe_ctrl`` copy, resets, the
+4.33 rx cycles, 4.22 measured on the bench of that time and 4.24 in
+release 1.1), flags, the ``fe_ctrl`` copy, resets, the
 transfers between the two trees and the clock electricals showed no
 fault.
 
@@ -134,15 +135,24 @@ V4   The chain lengths, the sample latency and the bus plan   low      Updated f
 Results
 -------
 
-On routed run 22 (full sign-off, drc and lvs included, and the project's
-own checks of the routed chip): L1 passes at the pads, with 16 delay cells
-on the pad paths against 363 and every mode's setup and hold met there; L2
-gives 50.0% flat utilization with every SRAM pin within its slew limit
-(``runs/eco_parasitics.rst``); L3 is answered in :doc:`plan`, "Counter
-width"; L4 passes (``scripts/four_state.sh``). V1 passes (``clocks``), V2
-gives the 16 cells and hold met at every corner, V3 passes in capture mode
-(setup +10.16 ns, hold +0.051 ns at fast), and V4 is done in this document
-set. The R and S rows are covered by the bench runs named, all of which
-pass on the RTL (``doc/verification.rst``) and, through sign-off's
-gate-level run, on the routed netlist of run 22; S3 passes on run 22.
+The rows were checked on routed run 22, by its full sign-off (drc and lvs
+included) and the project's own checks of the routed chip.
+
+==== ==========================================================================================
+id   result on run 22
+==== ==========================================================================================
+L1   passes at the pads, with 16 delay cells on the pad paths against 363, and every mode's
+     setup and hold met there
+L2   50.0% flat utilization, with every SRAM pin within its slew limit
+     (``runs/eco_parasitics.rst``)
+L3   answered in :doc:`plan`, "Counter width"
+L4   passes (``scripts/four_state.sh``)
+V1   passes (sign-off ``clocks``)
+V2   16 delay cells, and hold met at every corner
+V3   passes in capture mode (setup +10.41 ns at slow and +10.16 ns at fast, hold +0.051 ns at
+     fast)
+V4   done in this document set
+R, S covered by the bench runs named, which pass on the RTL (:doc:`verification`) and, through
+     sign-off's gate-level run, on the routed netlist; S3 passes
+==== ==========================================================================================
 

@@ -553,5 +553,5 @@ The chains are 2,373 to 2,375 cycles long, as ``scripts/scan_shift.sh``
 traces them in the routed netlists of run 22. The downlink outputs (``dl_data``,
 ``dl_valid``) are launched on the falling edge of ``core_clk`` in the test
 modes and carry no scan data, so a test program strobes them only in
-functional tests. Every other output is timed to the tester's strobe at
-40% of the 40 ns test period.
+functional tests. Every other output must be valid for the tester's strobe
+40% of the 40 ns test period before the next ``core_clk`` edge.

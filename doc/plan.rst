@@ -11,8 +11,7 @@ macros and I/O cells and closes at 115.2 MHz (8.68 ns) at the slow corner
 with 5% OCV.
 
 What is seen at the pads, and everything a testbench needs, is in
-:doc:`interface`. This document gives the structure: levels, units,
-memories, clocks, resets, pads and floorplan.
+:doc:`interface`.
 
 Levels
 ------
@@ -499,12 +498,14 @@ comes out narrower than planned.
 
 Utilization is held to 50% as a flat figure: standard cells of both levels
 (no fill, decap or tap) plus SRAMs, over the top's core area. ``signoff`` at
-the top counts ``corr_array`` at its outline and reports about 8 points
-more. Both figures are shown.
+the top counts ``corr_array`` at its outline and reports 56.0% on run 22,
+6 points more. The README gives both figures.
 
-Neither long bus crosses an SRAM, so neither needs Metal5 or TopMetal1
-over the memories, which are left to the power grid. As routed, part of
-both buses is on Metal5 inside the array (:doc:`bus_plan`). Signals use
+No two stations of a long bus face each other across an SRAM, so neither
+bus needs to cross the memories. As routed in run 22, both buses use Metal5
+inside the array and at the top, and some TopMetal1 at the top. Four nets
+of the readout unit's logic and 34 other signal nets of the top cross an
+SRAM on TopMetal1 or Metal5, which the requirements allow (:doc:`bus_plan`). Signals use
 Metal1 to TopMetal1 and TopMetal2 carries power only. ``corr_array`` routes
 its signals on Metal1 to Metal5 and ends its grid on TopMetal1, so the top's
 TopMetal2 straps cross and join it. The SRAMs' Metal4 supply pins are

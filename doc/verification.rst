@@ -18,7 +18,7 @@ all tests were inlined into one process.
 Bench runs
 ----------
 
-Simulated times are from the sign-off run below.
+Simulated times are each run's ``core_clk`` cycle count, at 8.68 ns, in the bench of the release 1.1 sign-off (commit 63d85c8).
 
 .. list-table::
    :header-rows: 1
@@ -41,35 +41,34 @@ Simulated times are from the sign-off run below.
      - 949 us
    * - ``test=rxstop``
      - ``rx_clk`` stopped in a run, in a restart and in a reset
-     - 1.0 ms
+     - 1.05 ms
    * - ``test=uplink``
      - void packets, limits, counters, then a run in test mode with ``rx_clk`` and ``ul_clk`` held
      - 77 us
    * - ``test=config``
      - configuration loads, a restart with a load pending, a long integration
-     - 3.0 ms
+     - 2.55 ms
    * - ``test=schedule``
      - calibration schedule and its changes
-     - 1.0 ms
+     - 1.46 ms
    * - ``test=resetcycles +seed=3``
      - ``rst_n`` at its minimum length in each cycle of the sample FIFO, uplink FIFO and configuration load transfers, each followed by the first access allowed, and the first integration after each reset among running samples
-     - 2.5 ms
+     - 2.53 ms
    * - ``test=domains +seed=4``
      - each clock domain alone in reset, a packet begun in reset, ``rst_n`` in each phase of a restart, a restart during a frame
      - 620 us
    * - ``test=randomreset +seed=5 +verilator+rand+reset+2``
      - random register values at power-up, random settings and traffic, eight resets of six kinds at random times
-     - 807 us
+     - 869 us
 
 Reset requirements
 ------------------
 
-Every row was run by
-``signoff run signoff/frieze_corr.toml --only design,bench -j 4``
-on the RTL of this revision, with the result ``design PASS`` (14 of 14
-items) and ``bench PASS`` (17 of 17 items, all 12 runs ``BENCH PASS``).
-The 12 runs took 24.5 s of simulation together. The counts are the
-``checked`` lines of the run logs.
+Every row was run by sign-off's ``design`` and ``bench`` checks in the
+release 1.1 sign-off (commit 63d85c8), with the result ``design`` pass (14
+of 14 items) and ``bench`` pass (17 of 17 items, all 12 runs
+``BENCH PASS``). Sign-off notes that the 12 runs took 54 s together. The
+counts are the ``checked`` lines of the run logs.
 
 .. list-table::
    :header-rows: 1

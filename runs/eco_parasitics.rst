@@ -114,8 +114,9 @@ flat utilization (``check_floorplan.py``)     50.0%          50.0%
 ============================================= ============== ==============
 
 The worst hold of run 22 is in capture mode at the fast corner, in the
-uplink FIFO. The release build of commit 62c5b16 from a clean checkout gave
-the same array, routed top and ECO databases byte for byte (md5 of the
+uplink FIFO. The release 1.0 build (commit c39a10d, in a clean clone whose
+top took the flow of commit 62c5b16) gave the same array, routed top and
+ECO databases byte for byte (md5 of the
 array bbee2d54, of the routed top bbc67204, of the ECO's result c8261033).
 
 Unchecked here: the kit's extra DRC rules, which run on their own

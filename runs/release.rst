@@ -106,6 +106,11 @@ power 82.03 mW, IR drop 0.50%, clock slew 134 ps, port skew 0.944 ns. The
 ``routing`` item is the 'tool:' row, tried again here with the same result.
 The own checks of the routed chip all pass.
 
+``runs/signoff.csv`` keeps the figures recorded at commit c39a10d. Sign-off's
+``record`` check compares release 1.1's sample latency (4.24 against 4.22)
+and power (82.03 against 82.081 mW) with them and passes, each within its
+tolerance, so the file was not recorded again.
+
 The coverage build, whose instrumented code orders the simulator's
 processes differently, met a case that no earlier run had drawn. A snapshot
 armed by random traffic was captured at 507.081 us and its frame launched
@@ -170,7 +175,8 @@ Extra DRC rules, third run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's drc with the extra rules ran again on the same GDS (md5
-bdde0598) from 04:59 UTC, with 4 threads, on an otherwise quiet machine. The groups extra1, extra2,
+bdde0598) from 04:59 UTC, with 4 threads, beside three CI runs in fresh
+clones (until 08:01 UTC) and the ``drc-maximal`` run below. The groups extra1, extra2,
 extra3 and extra5, the main rules' wells, front and back runs (the same
 875 ``Pad.fR`` markers, not counted) and the density rules finished by
 07:23 UTC with no counted marker. The well and front-end group extra0 and the latch-up group

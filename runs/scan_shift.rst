@@ -68,3 +68,29 @@ trace then ends on another chain's pad, and the script exits 1::
 
 When a netlist is missing, the script exits 1 with
 ``FAIL scan shift: netlist build/scan_shift/missing.v missing or empty``.
+
+Chains of the placed levels
+---------------------------
+
+The chains are stitched in the placement stage, and CI stops after
+placement, so until now CI counted scan registers (``check_floorplan.py``)
+but did not hold the chains themselves to the plan. ``make check`` now runs
+``scripts/scan_chains.sh`` on the placed databases of both levels. It writes
+their netlists with OpenROAD and runs the same trace, which now also holds
+the chains to their balance: the stitcher splits each level's registers
+evenly, so the top's parts (head and tail) and the array's parts may differ
+by one register at most. On the placed databases of run 22 (25 December)::
+
+  balanced: top parts 1178, 1179, 1179, 1179, array parts 1196, 1196, 1196, 1195
+  PASS scan chains: +lengths=2373,2375,2375,2373 +inverted=0,0,0,0
+
+The check takes about 6 s. ``--break balance`` moves the register behind
+chain 0's first lockup latch in the top netlist to chain 1, behind chain
+1's first lockup latch, and the check exits 1::
+
+  broken balance: \u_core/u_input/u_ddr_capture/quadrature_aligned[12]$_DFF_NN0_ moved from chain 0 to chain 1
+  FAIL chains unbalanced: top parts of 1177, 1180, 1179, 1179 registers
+  FAIL scan chains: chain trace
+
+With the balance rule in the trace, ``scripts/scan_shift.sh`` passed again
+on run 22's routed netlists (122 s) with the same four lengths.

@@ -67,6 +67,8 @@ if { [llength $array] != 1 } {
 set on_chain [dict create]
 set lengths {}
 set parities {}
+set top_parts {}
+set array_parts {}
 puts [format "%-6s %10s %6s %6s %6s %8s %8s %9s %7s" chain registers head array tail falling lockups inverters length]
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set registers {}
@@ -131,6 +133,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   set length [expr { ($time + 1) / 2 }]
   lappend lengths $length
+  lappend top_parts [expr { [llength $registers] - ($tail - $head) }]
+  lappend array_parts [expr { $tail - $head }]
   lappend parities [expr { $inverters % 2 }]
   puts [format "%-6d %10d %6d %6d %6d %8d %8d %9d %7d" $chain [llength $registers] $head \
     [expr { $tail - $head }] [expr { [llength $registers] - $tail }] $falling $lockups $inverters $length]
@@ -146,6 +150,15 @@ if { [llength $missing] > 0 } {
   fail "[llength $missing] of [llength $scan_registers] scan registers are on no chain, e.g. [lindex $missing 0]"
 }
 puts "scan registers: [llength $scan_registers], all on a chain"
+
+# balance: the stitcher splits each level's registers evenly, so each level's parts differ by one at most
+foreach {level parts} [list top $top_parts array $array_parts] {
+  set spread [expr { [tcl::mathfunc::max {*}$parts] - [tcl::mathfunc::min {*}$parts] }]
+  if { $spread > 1 } {
+    fail "chains unbalanced: $level parts of [join $parts {, }] registers"
+  }
+}
+puts "balanced: top parts [join $top_parts {, }], array parts [join $array_parts {, }]"
 
 set out [open $lengths_file w]
 puts $out "+lengths=[join $lengths ,] +inverted=[join $parities ,]"

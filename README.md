@@ -18,27 +18,28 @@ release 1.1, passes every check but one, and every own check of the routed
 chip. The open item is
 sign-off's `routing` check, which counts the 48 signal ports as signal
 wiring above TopMetal1, because their pins are the kit's bond pads on
-TopMetal2. That is a fault of the check (a 'tool:' row in
-`signoff/pending`), and `scripts/signal_layers.py` stands in: no routed
-signal wire is above TopMetal1. Only SIGNOFF PASS is signed off, so the
-chip is not signed off while that row stands.
+TopMetal2. That is a fault of the check, listed as a 'tool:' row in
+`signoff/pending`. `scripts/signal_layers.py` stands in for it and finds
+no routed signal wire above TopMetal1. Only SIGNOFF PASS is signed off, so
+the chip is not signed off while that row stands.
 
 Releases (`runs/release.rst`):
 
 | release | commit | result |
 |---|---|---|
 | 1.0 | c39a10d | `make signoff SIGNOFF_FLAGS=--release` in a clean clone: SIGNOFF PASS for `corr_array`; for the top every check but `routing`, every own check passing |
-| 1.1 | 63d85c8 | the same verdicts on the same databases, with a fault of the testbench's model fixed (a snapshot sent across a restart), found when `make gds` rebuilt both levels byte for byte on a new machine |
+| 1.1 | 63d85c8 | the same verdicts on the same databases, with a fault of the testbench's model fixed (a snapshot sent across a restart), which the coverage check found in a release sign-off of commit 222fbc2, after `make gds` had rebuilt both levels byte for byte on a new machine |
 | after 1.1 | 63d85c8 | sign-off's drc with the kit's extra rules, which a release of this die leaves out, passes on release 1.1's GDS (`make drc-extra`, 9 h) |
-| rebuild | d634728 | `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: databases byte-identical to run 22, GDS equal in content, the same verdicts and figures as 1.1 (5 h 27 min) |
+| rebuild | d634728 | `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: databases byte-identical to run 22, GDS equal in content, the same timing, power, size and bench figures as 1.1, and the same verdicts except `lock`, which had nothing to compare in the clone's folder (5 h 27 min) |
 
-CI runs `make check` (`.ci/run`): the bench and mutants beside the flow
-through placement, early sign-off of both levels, and the floorplan, scan
-and four-state checks. A fresh clone with an empty HOME passed in 927 s
+CI runs `make check` (`.ci/run`). It runs the bench and mutants beside
+the flow through placement, early sign-off of both levels, the floorplan
+check, a trace of the scan chains as stitched in the placed levels
+(`scripts/scan_chains.sh`) and the four-state check. A fresh clone with an empty HOME passed in 927 s
 (commit e85cd00), 936 s (commit 1298d3f), 867 s (commit 96389d8), 864 s
 (commit 276fc31) and 906 s (commit 8dde33e) on this machine
-(`runs/ci_time.rst`). The landing check of commit abcefa5 reported
-1,042 s on its own host.
+(`runs/ci_time.rst`). CI on the landing of commit abcefa5 reported
+1,042 s on another host, whose log is not kept here.
 
 ## Targets
 
@@ -54,24 +55,24 @@ bench of commit 63d85c8, run by sign-off on run 22's databases.
 | core clock, corr_array | 8.68 ns, setup uncertainty 250 ps | +1.922 ns setup, +0.077 ns hold (fast); SIGNOFF PASS | run 11, `runs/signoff.csv` | ce27e0e |
 | core clock, chip (functional mode) | 8.68 ns; hold at slow and fast | setup +0.410 ns (`read_select[2]` to a G-matrix address); hold +0.074 ns (fast) | run 22, sign-off of release 1.1 | 62c5b16 |
 | flat timing across both levels | slow and fast | slow setup +0.552 ns, hold +0.211; fast setup +1.258, hold +0.050 (the flow's nominal extraction) | `runs/flat_timing_slow.rpt`, `runs/flat_timing_fast.rpt`, run 22 | 62c5b16 |
-| test modes (shift, capture) | 40 ns; shift ports at 40%, capture ports by the test protocol | shift setup +3.03 ns, capture +10.16 ns; hold +0.051 ns (fast, both modes) | run 22, sign-off | 62c5b16 |
+| test modes (shift, capture) | 40 ns; shift ports at 40%, capture ports by the test protocol | shift setup +3.03 ns, capture +10.41 ns (+10.16 at fast); hold +0.051 ns (fast, both modes) | run 22, sign-off | 62c5b16 |
 | port budgets and skew | rx 1.0/5.5 ns, uplink 1.5/15 ns, downlink 7/1 ns into 10 pF, fe_ctrl 13 ns | met in every mode; port skew at most 0.944 ns (shift, against 1.2); the 35 receiver port registers are listed as clocked apart for pin timing | run 22, sign-off `sdc`, `clocks` | 62c5b16 |
-| receiver pad paths | no hold delay cell (plan) | 16 delay cells, one on each I bit for the pad's slow fall arc (run 18: 363) | `scripts/pad_path_cells.tcl`, run 22 | 62c5b16 |
+| receiver pad paths | one hold delay cell on each I bit, none on Q (plan, "Receiver capture clocking") | 16 delay cells, one on each I bit for the pad's slow fall arc (run 18: 363) | `scripts/pad_path_cells.tcl`, run 22 | 62c5b16 |
 | clock slew | 150 ps at typical | 134 ps | run 22, sign-off `clocks` | 62c5b16 |
 | electrical | Liberty's and the SDC's limits | pass at every corner and mode | run 22, sign-off `electrical` | 62c5b16 |
 | sample latency | at most 5 rx cycles, equal for all elements | 4.24 rx cycles (snapshot run), 4.00 to 4.33 over all 78 snapshots, RTL and routed netlist | bench `test=snapshot`, sign-off gatesim, run 22 | 63d85c8 |
 | readout latency | at most 8 core cycles | 7, RTL and routed netlist | bench `test=workload`, sign-off gatesim, run 22 | 63d85c8 |
 | readout time | at most 300 core cycles | 295 | bench `test=workload` | 63d85c8 |
 | image time | 8,192 core cycles | 8,192 | bench `test=workload` | 63d85c8 |
-| utilization | 50%, flat | 50.0% (cells 0.649 + 0.507 mm2, SRAM 1.601 mm2, core 5.519 mm2) | `scripts/check_floorplan.py`, run 22 | 62c5b16 |
+| utilization | 50%, flat | 50.0% (cells 0.649 + 0.507 mm2, SRAM 1.601 mm2, core 5.519 mm2); sign-off, which counts the array at its outline, 56.0% | `scripts/check_floorplan.py`, sign-off `placement`, run 22 | 62c5b16 |
 | outline | die 3,380 by 2,800 um | 9.464 mm2 | sign-off, run 22 | 62c5b16 |
-| cells | about 31,000 (limits 34,000 top) | 29,470 top and 19,708 array at synthesis; 27,449 logic cells at the top | sign-off `size` | 62c5b16 |
+| cells | about 31,000 (sign-off's planned sizes 34,000 top and 28,000 array, at most 1.5 times each) | 29,470 top and 19,708 array at synthesis; 27,449 logic cells at the top | sign-off `size` | 62c5b16 |
 | static IR drop | 3% per rail (2% top, 1% array) | array 0.04%; top 0.50%, fed from the six supply pad pairs | sign-off `ir`, run 22 | 62c5b16 |
 | power | typical corner, workload activity | 82.0 mW, of which the array 18.6 mW by its own run (its Liberty view, an estimate) | sign-off `power`, run 22, workload of the bench of 63d85c8 | 63d85c8 |
 | layers | signals Metal1 to TopMetal1, TopMetal2 power only | no routed signal wire above TopMetal1 (top) or Metal5 (array); sign-off's `routing` counts the bond pads (tool row) | `scripts/signal_layers.py`, run 22 | 62c5b16 |
-| scan | four chains, full scan, clock gating | four chains of 2,373 to 2,375 cycles through the array, shifted on the routed netlists | `scripts/scan_shift.sh`, run 22 | 62c5b16 |
+| scan | four chains, full scan, clock gating | four chains of 2,373 to 2,375 cycles through the array, shifted on the routed netlists; membership and balance also traced on the placed levels in CI | `scripts/scan_shift.sh`, run 22; `scripts/scan_chains.sh` | 62c5b16 |
 | four-state reset | no control output unknown after reset | pass on the routed netlists | `scripts/four_state.sh`, run 22 | 62c5b16 |
-| bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL and, from random starts, on the routed netlists (`doc/verification.rst`) | sign-off `bench`, `gatesim` | 63d85c8 |
+| bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL (`doc/verification.rst`), and on the synthesized and routed netlists from three random starts and from all ones | sign-off `bench`, `gatesim`, release 1.1 | 63d85c8 |
 | mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20; array pass | sign-off `mutants` | 63d85c8 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
 | GDS | seal ring and fill, no DRC or LVS error | drc (main rules and density) and lvs pass at both levels; the kit's extra rules pass on the top's GDS (863 rules, 9 h 4 min) | sign-off `drc`, `lvs`, run 22; `make drc-extra` on release 1.1's GDS, run 22's databases (`runs/release.rst`) | 62c5b16 |
@@ -93,8 +94,12 @@ ECO stage on the routed top that repairs on sign-off's own parasitics, seal
 ring and fill, `corr_array` signed off, every figure of the top's sign-off,
 the hand-off views (`make views`) and the bus plan (`doc/bus_plan.rst`).
 
-Open, in `signoff/pending`: the `routing` check's count of the bond pads
-(a 'tool:' row; `scripts/signal_layers.py` stands in); nothing else.
+Open, in `signoff/pending`: the `routing` check's count of the bond pads,
+a 'tool:' row for which `scripts/signal_layers.py` stands in. Nothing else
+is pending in sign-off. The package pin numbering of `doc/pads.rst` is
+still to be checked against the previous correlator's pinout, and the
+other points that integration must know are listed in
+`doc/integration.rst` ("Open items").
 
 Listed weaknesses, within their limits: the stricter antenna deck
 (`make antenna-strict`) finds ten gates at cumulative ratios of 200.3 to
@@ -110,11 +115,11 @@ deck's deep mode in the array's own coordinates (`runs/antenna_strict.rst`).
 
 Closed since release 1.1: sign-off's drc with the kit's extra rules, which
 a release of a die this size leaves out, passed on release 1.1's GDS
-(`make drc-extra`): 863 rules, no counted marker (the 875 `Pad.fR` markers
-of the kit's bond pad against its I/O cell are noted and not counted), in
-9 h 4 min, the well and front-end group alone taking 8 h 44 min on one
-thread (`runs/release.rst`, "Extra DRC rules, third run"). Two earlier runs
-were ended before that group finished.
+(`make drc-extra`). It ran 863 rules and found no counted marker in
+9 h 4 min. The 875 `Pad.fR` markers of the kit's bond pad against its I/O
+cell are noted by sign-off and not counted. The well and front-end group
+alone took 8 h 44 min on one thread (`runs/release.rst`, "Extra DRC rules,
+third run"), and two earlier runs were ended before it finished.
 
 ## Use
 
@@ -127,7 +132,7 @@ SG13G2 kit at `$PDK_ROOT`.
 |---|---|
 | `make` | builds `corr_array` through routing and its GDS, writes its views, then the top and its GDS |
 | `make gds` | streams both levels, the top with its seal ring and fill |
-| `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench and mutants, the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan and scan targets |
+| `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench and mutants, the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan targets, scan chains of the placed levels, four-state reset on the synthesized netlists |
 | `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers); `SIGNOFF_FLAGS=--release` for a release |
 | `make drc-extra` | sign-off's drc with the kit's extra rules on the top's GDS |
 | `make antenna-strict` | the kit's antenna deck, changed at run time to count a layer's metal only until a diode is joined, on the top's GDS (nets across the array's edge, which sign-off's `antenna` reads from an abstract without antenna values), judged by `scripts/antenna_ratios.py` |
