@@ -153,7 +153,9 @@ Integration must know the following about the delivered block.
 * The top's Liberty view leaves out the downlink, as noted above.
 * The kit's extra DRC rules, which a release of this size leaves out, are
   not part of the sign-off run. Run on their own (``make drc-extra``) on
-  release 1.1's GDS, they passed with no counted marker in about nine hours.
+  release 1.1's GDS, they passed with no counted marker in about nine hours,
+  with the array as a black box. On the array's own GDS of release 1.1 they
+  passed in the array's drc alone (862 rules).
 * The kit's antenna deck, made stricter so that a diode counts only from
   the layer that joins it (``make antenna-strict``), finds ten gates on the
   top's GDS at cumulative ratios of 200.3 to 204.4 against 200, within the

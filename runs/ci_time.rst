@@ -76,6 +76,14 @@ beside the flat antenna run on one thread. The landing check of commit
 abcefa5 reported CI passing in 1,042 s on its own host, which was not
 timed by step here.
 
+A fresh clone of commit 997def3, which adds the trace of the placed scan
+chains (``scripts/scan_chains.sh``), passed in 1,061 s. The array's drc
+with the extra rules ran beside it on 4 threads for its first 17 minutes.
+The top's placement ended at 1,000 s (against 830 to 873 s in the runs
+above), the chain trace 11 s later, and the top's early sign-off and
+placed checks 66 s after the placement, so the trace adds nothing to the
+run's length.
+
 =========================================== ========== ==========
 fresh clone, this machine                   e85cd00    1298d3f
 =========================================== ========== ==========

@@ -68,18 +68,34 @@ Results
 -------
 
 The array's drc (862 KLayout rules, main and extra) and lvs passed with no
-marker, first on a copy in a folder of its own and then in the array's
-whole sign-off run (SIGNOFF PASS, recorded in ``runs/signoff.csv``), whose
-report the top's ``levels`` check reads.
+marker on the GDS of run 11, first on a copy in a folder of its own and then
+in the array's whole sign-off run of that time, which was not a release and
+so ran the extra rules (SIGNOFF PASS, recorded in ``runs/signoff.csv``). The
+top's ``levels`` check reads that report. A release sign-off of the array
+runs its main rules only (590 rules). The extra rules ran again on release
+1.1's array GDS (md5 ab32fec3) on 25 December
+(``signoff run signoff/corr_array.toml --only drc``, 1,598 s on 4 threads)::
 
-The top's drc ran the kit's main deck (591 rules) and its density rules.
-The top's configuration leaves the extra rules out of its sign-off, also at
-a release, because of the die's size, and they run on their own in
-``make drc-extra``. Both drc and lvs passed with no counted marker, and lvs
-compared 649,011 instances, 37,492 nets and 52 ports. Sign-off noted and
-did not count 875 Pad.fR markers (Metal2 to TopMetal2) where the kit's bond
-pads meet their I/O cells. The sign-off run on routed run 18, refilled,
-gave the same: drc, lvs and levels pass (2,244 s for drc on 8 cores).
+  PASS  drc          3 of 3 items passed, 1598 s
+          note: density was not checked
+    deck pass ran 862 KLayout rules; markers in build/signoff_array_drc_s9/drc
+
+The array's own drc leaves the density rules out. The top's density run
+reads the chip with the array's shapes in it (the array cell of sign-off's
+``density.gds`` holds its 199,863 shapes and 306,580 instances), so the
+density rules cover the array's area there.
+
+On the refilled GDS of run 18, the top's drc ran the kit's main deck (591
+rules) and its density rules. The top's configuration leaves the extra rules
+out of its sign-off, also at a release, because of the die's size, and they
+run on their own in ``make drc-extra``. Both drc and lvs passed with no
+counted marker, and lvs compared 649,011 instances, 37,492 nets and 52
+ports. Sign-off noted and did not count 875 Pad.fR markers (Metal2 to
+TopMetal2) where the kit's bond pads meet their I/O cells. The sign-off run
+on routed run 18, refilled, gave the same: drc, lvs and levels pass (2,244 s
+for drc on 8 cores). On run 22's GDS (release 1.1) lvs compared 641,802
+instances, 38,716 nets and 52 ports, and drc and lvs passed again. In every
+drc of the top the array is a black box, checked inside by its own run.
 
 An earlier run of the top, with the extra rules, found two faults of the
 fill, both since removed:
@@ -104,7 +120,7 @@ and no counted marker in 9 h 4 min (``release.rst``, "Extra DRC rules,
 third run").
 
 The kit's density deck (``run_drc.py --density_only``) found no violation
-on the filled top. The global densities over the die (9.464 mm2) are the
+on the filled top of run 18. The global densities over the die (9.464 mm2) are the
 deck's, and the windows of 800 um are from ``flow/common/fill_windows.py``
 on the same GDS, since the deck reports only failing windows:
 

@@ -215,8 +215,11 @@ bdde0598, final database sha256 e49e3823)::
     not counted: 875 markers inside black boxes, where a bond pad meets its
       I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
-The kit's extra rules therefore pass on the top's GDS of release 1.1. The
-deep-mode run of the kit's maximal deck beside it did not finish. Since it
+The kit's extra rules therefore pass on the top's GDS of release 1.1, in
+which sign-off treats the array as a black box ("black boxes, not checked
+inside: corr_array"). The array's own drc with the extra rules (862 rules)
+passed on its GDS of release 1.1 (md5 ab32fec3) on 25 December, in 1,598 s
+(``runs/gds.rst``). The deep-mode run of the kit's maximal deck beside it did not finish. Since it
 repeats rules that sign-off's drc runs, the ``drc-maximal`` target and its
 marker count were taken out of the Makefile.
 

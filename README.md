@@ -37,8 +37,8 @@ the flow through placement, early sign-off of both levels, the floorplan
 check, a trace of the scan chains as stitched in the placed levels
 (`scripts/scan_chains.sh`) and the four-state check. A fresh clone with an empty HOME passed in 927 s
 (commit e85cd00), 936 s (commit 1298d3f), 867 s (commit 96389d8), 864 s
-(commit 276fc31) and 906 s (commit 8dde33e) on this machine
-(`runs/ci_time.rst`). CI on the landing of commit abcefa5 reported
+(commit 276fc31), 906 s (commit 8dde33e) and 1,061 s (commit 997def3,
+beside a drc run) on this machine (`runs/ci_time.rst`). CI on the landing of commit abcefa5 reported
 1,042 s on another host, whose log is not kept here.
 
 ## Targets
@@ -75,7 +75,7 @@ bench of commit 63d85c8, run by sign-off on run 22's databases.
 | bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL (`doc/verification.rst`), and on the synthesized and routed netlists from three random starts and from all ones | sign-off `bench`, `gatesim`, release 1.1 | 63d85c8 |
 | mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20; array pass | sign-off `mutants` | 63d85c8 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
-| GDS | seal ring and fill, no DRC or LVS error | drc (main rules and density) and lvs pass at both levels; the kit's extra rules pass on the top's GDS (863 rules, 9 h 4 min) | sign-off `drc`, `lvs`, run 22; `make drc-extra` on release 1.1's GDS, run 22's databases (`runs/release.rst`) | 62c5b16 |
+| GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules pass on the top's GDS with the array as a black box (863 rules, 9 h 4 min) and on the array's own GDS (862 rules) | sign-off `drc`, `lvs`, run 22; `make drc-extra` on release 1.1's GDS, and the array's drc alone on its GDS of release 1.1 (`runs/release.rst`, `runs/gds.rst`) | 62c5b16 |
 | antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 10 gates at cumulative ratios of 200.3 to 204.4, within its allowance of 220 | sign-off `antenna`, run 22; `make antenna-strict` on release 1.1's GDS (`runs/antenna_strict.rst`) | 62c5b16 |
 
 ## Closed and open
@@ -119,7 +119,9 @@ a release of a die this size leaves out, passed on release 1.1's GDS
 9 h 4 min. The 875 `Pad.fR` markers of the kit's bond pad against its I/O
 cell are noted by sign-off and not counted. The well and front-end group
 alone took 8 h 44 min on one thread (`runs/release.rst`, "Extra DRC rules,
-third run"), and two earlier runs were ended before it finished.
+third run"), and two earlier runs were ended before it finished. That run
+treats the array as a black box. The array's own drc with the extra rules
+(862 rules) passed on its GDS of release 1.1 in 1,598 s (`runs/gds.rst`).
 
 ## Use
 
