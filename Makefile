@@ -283,7 +283,7 @@ check-four-state: synth
 
 # the project's own checks of the routed chip: scan shift through every chain, four-state reset,
 # floorplan and flat utilization, flat timing with clock arrivals and bus latencies, signal layers,
-# and the report of signal wire over the SRAMs
+# and the reports of signal wire over the SRAMs and of the cells on the receiver pad paths
 ROUTED_NETLISTS = build/frieze_corr/results/base/6_final.v build/corr_array/results/base/6_final.v
 
 .PHONY: check-routed
@@ -298,6 +298,7 @@ check-routed: final
 	openroad -python -exit scripts/signal_layers.py build/frieze_corr/final.odb TopMetal1
 	openroad -python -exit scripts/signal_layers.py build/corr_array/final.odb Metal5
 	openroad -python -exit scripts/wires_over_srams.py build/frieze_corr/final.odb > build/wires_over_srams.rpt
+	PAD_PATH_ODB=build/frieze_corr/final.odb openroad -no_init -exit scripts/pad_path_cells.tcl
 
 # the whole sign-off, array first, then the own checks; each runs whatever the one before gave.
 # A release passes SIGNOFF_FLAGS=--release.

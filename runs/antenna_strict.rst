@@ -59,7 +59,8 @@ driver. The kit's SRAM LEF gives each of these pins a gate area of
 the routed wires) passed both nets.
 
 ``scripts/antenna_nets.tcl`` prints ``check_antennas -verbose`` for named
-nets. On run 22's final database it shows that the checker does count
+nets (``ANTENNA_ODB=DATABASE ANTENNA_NETS="NET ..." openroad -no_init -exit
+scripts/antenna_nets.tcl``). On run 22's final database it shows that the checker does count
 the driver's diffusion only from the layer that joins it, as the strict
 deck does: the required cumulative ratio is 200 up to Metal3 on
 ``net5828`` and up to Metal5 on ``net5930``, and 56,544 above. The

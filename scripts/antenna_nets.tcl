@@ -1,6 +1,4 @@
-# Prints the pins and check_antennas' per-layer ratios for the nets named in ANTENNA_NETS.
-# Usage: ANTENNA_ODB=DB ANTENNA_NETS="net ..." openroad -no_init -exit scripts/antenna_nets.tcl
-# A name that the database does not hold stops the script with an error.
+# pins and check_antennas' ratios of each net in ANTENNA_NETS
 read_db $::env(ANTENNA_ODB)
 set block [ord::get_db_block]
 foreach name $::env(ANTENNA_NETS) {

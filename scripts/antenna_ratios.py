@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Judge the report of the strict antenna deck by each gate's cumulative metal ratio.
-
-usage: antenna_ratios.py REPORT.lyrdb [ALLOWED]
-
-The deck marks a gate on every layer from the one where its cumulative metal ratio first reaches
-the kit's limit of 200. A gate whose worst ratio is at most ALLOWED (default 220) is listed and
-passes. Any other antenna marker fails: a metal ratio above ALLOWED, a via ratio, a plain ratio
-rule, a diode rule. A report that is missing, cannot be parsed, names no antenna rule or has a
-ratio marker without its ratio value fails too.
-"""
 import re
 import sys
 import xml.etree.ElementTree as ET
@@ -28,7 +18,7 @@ VALUE = re.compile(r"\[#(\w+)\] float: (\S+)$")
 
 def main():
     if len(sys.argv) not in (2, 3):
-        sys.exit(__doc__)
+        sys.exit("usage: antenna_ratios.py REPORT.lyrdb [ALLOWED]")
     report = sys.argv[1]
     allowed = float(sys.argv[2]) if len(sys.argv) == 3 else 220.0
     try:
@@ -43,6 +33,9 @@ def main():
     if not any(rule.startswith("Ant.") for rule in rules):
         sys.exit(f"FAIL: {report} names no antenna rule")
 
+    # The deck marks a gate on every layer from the one where its cumulative metal ratio first
+    # reaches the kit's 200, so each gate is judged by its worst ratio. Any other antenna rule
+    # (via ratio, plain ratio, diode) fails outright.
     gates = {}
     failed = []
     for item in items.findall("item"):

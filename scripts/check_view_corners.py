@@ -1,21 +1,8 @@
 #!/usr/bin/env python3
-"""Check that a block's Liberty views belong to their own corners.
-
-usage: check_view_corners.py SLOW.lib TYP.lib FAST.lib
-
-write_timing_model with several corners loaded gives the fast view the slow corner's delays,
-which hides hold misses at the level above. Each view is written in a session of its own; this
-check holds the result to it:
-  - each view's nominal voltage and temperature are its corner's (1.08 V 125 C, 1.20 V 25 C,
-    1.32 V -40 C);
-  - the three views have the same arcs and tables;
-  - every delay and transition value of every arc is strictly ordered fast < typ < slow, except
-    a clock tree path of zero at all three corners (a block written before its tree is built).
-Any line that cannot be read, a missing arc or an empty view fails the check.
-"""
 import re
 import sys
 
+# nominal voltage and temperature of each view
 CORNERS = (("slow", 1.08, 125.0), ("typ", 1.20, 25.0), ("fast", 1.32, -40.0))
 DELAY_TABLES = {"cell_rise", "cell_fall", "rise_transition", "fall_transition"}
 
@@ -94,7 +81,7 @@ def read_view(path):
 
 def main():
     if len(sys.argv) != 4:
-        sys.exit(__doc__)
+        sys.exit("usage: check_view_corners.py SLOW.lib TYP.lib FAST.lib")
     views = {}
     failures = []
     for (corner, voltage, temperature), path in zip(CORNERS, sys.argv[1:]):
@@ -107,6 +94,7 @@ def main():
         if set(views[corner]) != keys:
             missing = sorted(keys ^ set(views[corner]))[:3]
             failures.append(f"{corner} and slow views have different arcs, e.g. {missing}")
+    # every delay and transition value strictly ordered fast < typ < slow
     worst = {}
     checked = 0
     for key in sorted(keys & set(views["typ"]) & set(views["fast"])):
@@ -121,7 +109,7 @@ def main():
             if not f < t < s:
                 failures.append(f"{key}: fast {f} typ {t} slow {s} not strictly ordered")
             ratio = f / s if s > 0 else 0.0
-            worst[key[4]] = max(worst.get(key[3], 0.0), ratio)
+            worst[key[4]] = max(worst.get(key[4], 0.0), ratio)
     for table, ratio in sorted(worst.items()):
         print(f"{table}: largest fast/slow ratio {ratio:.3f}")
     print(f"{len(keys)} tables, {checked} values compared")

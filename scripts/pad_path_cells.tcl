@@ -1,5 +1,4 @@
-# Counts the buffers and delay cells between each rx_sample pad and the registers that take it.
-# Usage: openroad -no_init -exit scripts/pad_path_cells.tcl with PAD_PATH_ODB set.
+# buffers and delay cells between each rx_sample pad and its registers
 read_db $::env(PAD_PATH_ODB)
 set block [ord::get_db_block]
 set total 0
