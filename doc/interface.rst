@@ -222,9 +222,10 @@ Registers written over the uplink take effect in the sample path through a
 load. The chip starts a load whenever the written registers differ from
 those last loaded and no load is under way. An idle sample path takes a load
 within 4 ``rx_clk`` cycles of the write, plus 4 ``core_clk`` cycles. A
-running one takes it at the next edge Eb that follows the write by at least
-4 ``rx_clk`` cycles plus 4 ``core_clk`` cycles, and the loaded values apply
-to the integration that starts after Eb. An idle sample path that loads
+running one takes it at an edge Eb, never at one less than 2 ``rx_clk``
+cycles after the write, and at the latest at the first Eb that follows the
+write by 4 ``rx_clk`` cycles plus 4 ``core_clk`` cycles. The loaded values
+apply to the integration that starts after Eb. An idle sample path that loads
 ``run`` set starts its run at the edge of the load, which is then E0. A write that comes while a load is under way is held and
 loaded next, so the last value written always arrives. Writes never wait,
 and the uplink never stalls. A load in flight when ``rx_clk`` stops
@@ -493,8 +494,9 @@ Snapshot
 Command 2 arms a snapshot. The chip lets the frame being sent finish,
 starts no other frame, and then captures the first sample word with a dump
 end that enters the counters of the last array row. The snapshot frame
-starts a fixed number of ``core_clk`` cycles after the capture, at the next
-falling edge of ``dl_clk``, and ``snapshot_delay`` gives the exact number.
+starts at the first falling edge of ``dl_clk`` that comes at least five
+``core_clk`` cycles after the capture, so five or six cycles after it, and
+``snapshot_delay`` gives the number.
 Other frames then resume. The captured word is the sample that ended the
 dump, with its flags.
 

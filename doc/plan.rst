@@ -235,10 +235,10 @@ cycle  stage
 ====== ==========================================================================
 
 Every signal that crosses the array boundary is registered on both sides,
-which costs one cycle against a single output register. 288 selects, seven
-cycles of latency and the start-up cycle give 295 cycles from loading the
-holding registers to writing the last accumulator, against the 300-cycle
-bound. A dump comes every 765 core cycles at w = 8 and 381 at w = 7, so each
+which costs one cycle against a single output register. The first holding
+register is selected one cycle after the holding registers are loaded and
+the last one 288 cycles after it. Its accumulator is written seven cycles
+later, 295 cycles after the load, against the 300-cycle bound. A dump comes every 765 core cycles at w = 8 and 381 at w = 7, so each
 holding register is read long before it is overwritten.
 
 Memories

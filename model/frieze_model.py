@@ -304,15 +304,18 @@ def frame_flags(cal, state, width):
 
 class Chip:
 
-    def __init__(self, width=8):
+    def __init__(self, width=7):
         self.width = width
         self.length = dump_length(width)
         self.gains = [None] * GAIN_ENTRIES
         self.matrix = [[None] * VALUES for _ in range(PIXELS)]
-        self.readout_latency_cycles = 6
-        self.readout_cycles = 296
+
+        # The header's cycle counts are the chip's, not derived here. The chip sends a
+        # snapshot_delay of 5 or 6, by the phase of dl_clk at the capture.
+        self.readout_latency_cycles = 7
+        self.readout_cycles = 295
         self.image_cycles = 8192
-        self.snapshot_delay = 0
+        self.snapshot_delay = 5
         self.reset()
 
     def reset(self):
@@ -414,6 +417,7 @@ class Chip:
         self.accumulators = [0] * COUNTS
         self.buffer = []
 
+    # one call per rising edge of rx_clk; core_clk cycles are not modelled
     def edge(self, sample):
         self.edges += 1
         self.word = None
@@ -502,7 +506,7 @@ class Chip:
         return frames
 
 
-def simulate(samples, registers, width=8, gains=None, matrix=None, arm_at=None):
+def simulate(samples, registers, width=7, gains=None, matrix=None, arm_at=None):
     chip = Chip(width)
     if gains is not None:
         chip.gains = list(gains)
