@@ -297,7 +297,7 @@ check-routed: final
 	  $(filter %_typ.lib,$(CORR_ARRAY_VIEWS)) $(filter %_fast.lib,$(CORR_ARRAY_VIEWS))
 	openroad -python -exit scripts/signal_layers.py build/frieze_corr/final.odb TopMetal1
 	openroad -python -exit scripts/signal_layers.py build/corr_array/final.odb Metal5
-	openroad -python -exit scripts/wires_over_srams.py build/frieze_corr/final.odb > build/wires_over_srams.rpt
+	openroad -python -no_splash -exit scripts/wires_over_srams.py build/frieze_corr/final.odb > build/wires_over_srams.rpt
 	PAD_PATH_ODB=build/frieze_corr/final.odb openroad -no_init -exit scripts/pad_path_cells.tcl
 
 # the whole sign-off, array first, then the own checks; each runs whatever the one before gave.

@@ -201,6 +201,14 @@ sign-off 1.6d) gave the same finding again::
   OPEN  routing      5 of 6 items passed, 436 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
 
+The own checks of the routed chip, with the chain balance rule and the two
+reports added to them, then passed again on run 22's databases
+(``make check-routed`` at commit eb859f3, 7 min 52 s): scan shift with
+chains of 2,373 to 2,375 cycles, four-state reset, floorplan and flat
+utilization, flat timing, the array's views by corner, signal layers of
+both levels, 38 signal nets over the SRAMs (``runs/wires_over_srams.rpt``)
+and 16 cells on the receiver pad paths.
+
 The third run went on to the end: extra4 at 12:38 UTC after 26,279 s, and extra0 at
 14:03 UTC after 31,411 s (8 h 44 min), both flat on one thread, each with
 no marker. Sign-off then wrote its report at 14:04 UTC, 32,645 s after the
