@@ -190,25 +190,6 @@ time and had written no rule result after 5 h 45 min (7.6 GB). The
 klayout process prints each rule's count only to its standard output,
 which it had not yet flushed, so its progress could not be read.
 
-Sign-off's ``routing`` check, tried again on run 22's final database
-(``--only routing``, 405 s), gave the same ``top_layer`` finding for the 48
-bond-pad ports, so its 'tool:' row stands. It was tried once more from
-14:42 UTC (472 s) and from 18:50 UTC (``build/signoff_routing_s8``, 414 s,
-sign-off 1.6d), each time with the same finding for the same 48 ports.
-A try at 01:07 UTC on 25 December (``build/signoff_routing_s9``, 436 s,
-sign-off 1.6d) gave the same finding again::
-
-  OPEN  routing      5 of 6 items passed, 436 s
-          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
-
-The own checks of the routed chip, with the chain balance rule and the two
-reports added to them, then passed again on run 22's databases
-(``make check-routed`` at commit eb859f3, 7 min 52 s): scan shift with
-chains of 2,373 to 2,375 cycles, four-state reset, floorplan and flat
-utilization, flat timing, the array's views by corner, signal layers of
-both levels, 38 signal nets over the SRAMs (``runs/wires_over_srams.rpt``)
-and 16 cells on the receiver pad paths.
-
 The third run went on to the end: extra4 at 12:38 UTC after 26,279 s, and extra0 at
 14:03 UTC after 31,411 s (8 h 44 min), both flat on one thread, each with
 no marker. Sign-off then wrote its report at 14:04 UTC, 32,645 s after the
@@ -288,3 +269,25 @@ and signal layers of both levels. The whole run took 5 h 27 min
 ``routing`` tool row alone, as release 1.1 did. Commit d634728 therefore
 rebuilds release 1.1's databases and verdicts, and the chip is not signed
 off for the same single reason.
+
+Later checks of run 22
+----------------------
+
+Sign-off's ``routing`` check, tried again on run 22's final database
+(``--only routing``, 405 s), gave the same ``top_layer`` finding for the 48
+bond-pad ports, so its 'tool:' row stands. It was tried once more on 24 December from
+14:42 UTC (472 s) and from 18:50 UTC (``build/signoff_routing_s8``, 414 s,
+sign-off 1.6d), each time with the same finding for the same 48 ports.
+A try at 01:07 UTC on 25 December (``build/signoff_routing_s9``, 436 s,
+sign-off 1.6d) gave the same finding again::
+
+  OPEN  routing      5 of 6 items passed, 436 s
+          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
+
+The own checks of the routed chip, with the chain balance rule and the two
+reports added to them, then passed again on run 22's databases
+(``make check-routed`` at commit eb859f3, 7 min 52 s): scan shift with
+chains of 2,373 to 2,375 cycles, four-state reset, floorplan and flat
+utilization, flat timing, the array's views by corner, signal layers of
+both levels, 38 signal nets over the SRAMs (``runs/wires_over_srams.rpt``)
+and 16 cells on the receiver pad paths.
