@@ -84,6 +84,11 @@ above), the chain trace 11 s later, and the top's early sign-off and
 placed checks 66 s after the placement, so the trace adds nothing to the
 run's length.
 
+A fresh clone of commit 8cfbbaa, with nothing else running on the
+machine, passed in 770 s. The array was placed after 4.1 minutes, the
+bench and mutants ended after 8.6 minutes, the top was placed after
+12.2 minutes, and the chain trace took 6 s after it.
+
 =========================================== ========== ==========
 fresh clone, this machine                   e85cd00    1298d3f
 =========================================== ========== ==========

@@ -29,16 +29,16 @@ Releases (`runs/release.rst`):
 |---|---|---|
 | 1.0 | c39a10d | `make signoff SIGNOFF_FLAGS=--release` in a clean clone: SIGNOFF PASS for `corr_array`; for the top every check but `routing`, every own check passing |
 | 1.1 | 63d85c8 | the same verdicts on the same databases, with a fault of the testbench's model fixed (a snapshot sent across a restart), which the coverage check found in a release sign-off of commit 222fbc2, after `make gds` had rebuilt both levels byte for byte on a new machine |
-| after 1.1 | 63d85c8 | sign-off's drc with the kit's extra rules, which a release of this die leaves out, passes on release 1.1's GDS (`make drc-extra`, 9 h) |
+| after 1.1 | 63d85c8 | sign-off's drc with the kit's extra rules, which a release of this die leaves out, passes on release 1.1's GDS (`make drc-extra`, 9 h), where the array is a black box, and on the array's own GDS of release 1.1 (862 rules, 27 min) |
 | rebuild | d634728 | `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: databases byte-identical to run 22, GDS equal in content, the same timing, power, size and bench figures as 1.1, and the same verdicts except `lock`, which had nothing to compare in the clone's folder (5 h 27 min) |
 
 CI runs `make check` (`.ci/run`). It runs the bench and mutants beside
 the flow through placement, early sign-off of both levels, the floorplan
 check, a trace of the scan chains as stitched in the placed levels
-(`scripts/scan_chains.sh`) and the four-state check. A fresh clone with an empty HOME passed in 927 s
-(commit e85cd00), 936 s (commit 1298d3f), 867 s (commit 96389d8), 864 s
-(commit 276fc31), 906 s (commit 8dde33e) and 1,061 s (commit 997def3,
-beside a drc run) on this machine (`runs/ci_time.rst`). CI on the landing of commit abcefa5 reported
+(`scripts/scan_chains.sh`) and the four-state check. A fresh clone with
+an empty HOME passed in 770 s at commit 8cfbbaa on this machine with
+nothing beside it, and in 864 to 1,061 s at earlier commits beside other
+runs (`runs/ci_time.rst`). CI on the landing of commit abcefa5 reported
 1,042 s on another host, whose log is not kept here.
 
 ## Targets
