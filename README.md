@@ -38,9 +38,9 @@ check, a trace of the scan chains as stitched in the placed levels
 (`scripts/scan_chains.sh`) and the four-state check. A fresh clone with
 an empty HOME passed in 770 s at commit 8cfbbaa on this machine with
 nothing beside it, and in 864 to 1,061 s at earlier commits beside other
-runs (`runs/ci_time.rst`). CI on the landings of commits abcefa5 and
-0a9f55a reported 1,042 s and 873 s on the landing host, whose logs are not
-kept here.
+runs (`runs/ci_time.rst`). CI on the landings of commits abcefa5,
+0a9f55a and e4ff1a8 reported 1,042 s, 873 s and 824 s on the landing host,
+whose logs are not kept here.
 
 ## Targets
 
