@@ -39,8 +39,9 @@ check, a trace of the scan chains as stitched in the placed levels
 an empty HOME passed in 770 s at commit 8cfbbaa on this machine with
 nothing beside it, and in 864 to 1,061 s at earlier commits beside other
 runs (`runs/ci_time.rst`). CI on the landings of commits abcefa5,
-0a9f55a, e4ff1a8, 9b9e827 and 2c4a209 reported 1,042 s, 873 s, 824 s,
-819 s and 799 s on the landing host, whose logs are not kept here.
+0a9f55a, e4ff1a8, 9b9e827, 2c4a209 and 02e0c2b reported 1,042 s, 873 s,
+824 s, 819 s, 799 s and 952 s on the landing host, whose logs are not kept
+here. Those commits changed only documents, so the spread is the host's.
 
 ## Targets
 
