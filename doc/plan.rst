@@ -241,6 +241,13 @@ the last one 288 cycles after it. Its accumulator is written seven cycles
 later, 295 cycles after the load, against the 300-cycle bound. A dump comes every 765 core cycles at w = 8 and 381 at w = 7, so each
 holding register is read long before it is overwritten.
 
+A clear stops a readout under way. The array and the readout unit register
+the clear at the same edge, and the readout unit starts no readout while its
+copy is high, for the restart's 16 cycles. Because ``readout_start`` leaves
+the array two cycles after the select of count 0, a readout selected just
+before the clear can still raise ``readout_start`` up to two cycles after
+the clear was taken, with no count after it. The readout unit discards it.
+
 Memories
 --------
 

@@ -291,6 +291,131 @@ netlists from three random starts and from all ones (``gatesim``, 24 of 24
 items), and its power check took the activity of the workload run
 (82.03 mW at the typical corner).
 
+Array testbench
+---------------
+
+``tests/corr_array_tb.sv`` drives the ports of ``corr_array`` alone and
+checks them against the array's interface in :doc:`plan` (sections
+"Correlator array" and "Internal interfaces") and the counts in
+:doc:`interface`. Its reference model counts the 288 values of every dump
+from the words that enter the array. Words come every 2 to 4 cycles with an
+occasional 1, 127 to a dump, with dump ends at least 340 cycles apart.
+Clears last 16 cycles as the restart drives them. ``rst_n`` falls at any
+point of a cycle and rises just after a rising edge, as a synchronizer
+releases it. Sign-off runs it as an ``[[extra_bench]]`` of ``corr_array``,
+where it counts for the coverage and mutant checks but not at a release.
+The chip testbench remains the array's own bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 60 15
+
+   * - run
+     - content
+     - wall time
+   * - ``test=counts +seed=1``
+     - 40 dumps with random and correlated sample bits, all four flags
+     - 1.2 s
+   * - ``test=clear +seed=2``
+     - a clear in each cycle from 10 cycles before a dump end to 10 cycles
+       after its last count (316 offsets), then clears among the words of a dump
+     - 11.7 s
+   * - ``test=reset +seed=3``
+     - ``rst_n`` at random points of a dump and its readout, alone and during a
+       clear, and in a cycle of ``dump_loaded`` and of ``readout_start``
+     - 1.8 s
+   * - ``test=snapshot +seed=4``
+     - 12 arms at random points, some held past a second dump end, then ``rst_n``
+       in the cycle of ``snapshot_hit`` three times
+     - 1.1 s
+
+Wall times are from one build of the bench with Verilator's default
+optimization on this machine, session of 25 December. Every run prints the
+latency from the edge that takes in a dump's last word: ``dump_loaded`` 3,
+``readout_start`` 6 and ``snapshot_hit`` 3 cycles, the same in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - ``count_value``, ``count_order``
+     - every count of a complete readout equals the model, index 0 to 287 on consecutive cycles
+   * - ``readout_start_ahead``, ``count_without_start``
+     - ``readout_start`` is one cycle ahead of count 0, and no count comes without it
+   * - ``dump_loaded_once``, ``readout_start_per_dump``, and both latencies
+     - one ``dump_loaded`` and one readout per dump, at the same latency for every dump
+   * - ``readout_length``
+     - the last count comes at most 300 cycles after ``dump_loaded``
+   * - ``dump_flags``
+     - ``{fe, cal, last, first}`` of the dump, from ``readout_start`` to the last count
+   * - ``count_value_after_clear``, ``count_value_after_reset``
+     - the first complete dump after a clear or reset counts only words that came after it
+   * - ``outputs_during_reset``
+     - every output is 0 from 1 ns after ``rst_n`` falls until it rises
+   * - ``snapshot_capture``, ``snapshot_hit_once``, ``snapshot_word``, ``snapshot_word_held``
+     - one capture per arm, of the next dump-end word, held until the next arm
+
+After a clear, the values of counts that leave the array after the clear's
+first cycle are not checked, only their order. A ``readout_start`` up to two
+cycles after a clear was taken may have no count after it, as
+:doc:`plan` allows. An arm within five cycles of a dump end may take that
+word or the next. The flags ``last`` and ``cal`` are set on few dumps that
+are checked in full (``last`` on one dump of the counts run). ``scan_out``
+is not checked. The routed array netlist of run 11 also passed all four
+runs, at zero delay from random register values and with the same
+latencies, in one trial with cell models read from the kit's Liberty
+and a behavioural latch for the clock gate cell. Sign-off's gate check
+runs the chip testbench only.
+
+The bench was built on copies of the array RTL that each carry one change.
+Each change makes at least one run fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - change
+     - runs that fail
+     - first failed check
+   * - ``readout_start`` one cycle early
+     - all four
+     - ``readout_start_ahead``
+   * - counter loads 1 instead of 0 at a dump end
+     - ``counts``, ``reset``, ``snapshot`` (``clear`` passes)
+     - ``count_value``
+   * - flags ``first`` and ``last`` swapped
+     - all four
+     - ``dump_flags``
+   * - ``count_index`` not reset
+     - all four
+     - ``outputs_during_reset``
+   * - counter not reset
+     - ``reset``
+     - ``count_value_after_reset``
+   * - clear does not clear the counters
+     - ``clear``
+     - ``count_value_after_clear``
+   * - clear does not stop the sequencer
+     - ``clear``
+     - ``readout_start_per_dump``
+   * - readout ends at index 286
+     - all four
+     - ``count_order``
+   * - ``dump_loaded`` pulses twice
+     - all four
+     - ``dump_loaded_once``
+   * - snapshot ignores an earlier capture of the same arm
+     - ``snapshot``
+     - ``snapshot_hit_once``
+   * - ``snapshot_word`` loads at every word
+     - all four
+     - ``snapshot_word_held``
+   * - ``snapshot_hit`` not reset
+     - ``snapshot``
+     - ``outputs_during_reset``
+
 Reference model
 ---------------
 
@@ -330,10 +455,11 @@ Not covered
 Surviving mutants
 -----------------
 
-Sign-off's draw of the RTL of this revision catches 26 of 30 mutants over
-all modules and 16 of 20 in control logic. The survivors below were traced
-by hand, and no port was found at which they show. They stay listed as
-survivors, not as proved equivalent.
+Sign-off's draw of the top's RTL of this revision catches 26 of 30 mutants
+over all modules and 16 of 20 in control logic, four survivors in each
+draw. The eight survivors below were traced by hand, and no port was found
+at which they show. They stay listed as survivors, not as proved
+equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +495,30 @@ survivors, not as proved equivalent.
    * - ``station_dump_end`` never reset (``array_row``)
      - Its only readers are clock gates enabled with ``station_valid``,
        which is reset and stays 0 until the flag is loaded again.
+
+The array's draw has 30 mutants over all modules and 20 in control logic.
+The chip testbench alone catches 28 and 18 of them, which is the figure
+that binds at a release. Two more are caught by the array testbench:
+``'!station_clear'`` stuck at 1 in ``readout_start`` (a ``readout_start``
+three cycles after a clear, with no count, in the ``clear`` run) and
+``snapshot_hit`` never reset (seen during ``rst_n`` in the ``snapshot``
+run). The chip cannot show either, because the readout unit ignores
+``readout_start`` during its own copy of the clear and the link unit's
+registers are in reset with the array. Two survive both benches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why no run sees it
+   * - ``clear`` stuck at 0 in ``match`` of one correlator (``correlator``)
+     - The counter is held at 0 during a clear either way. Only the holding
+       register differs, and it is loaded again at the next dump before the
+       sequencer, which the clear stops, can select it. A readout cut by
+       the clear can carry the value on ``count_value``, but only in a
+       cycle without ``count_valid``.
+   * - ``station_valid`` of row 5 never reset (``array_row``)
+     - Its input is reset, and a synchronized ``rst_n`` is low for at least
+       one rising edge, which clears it while the counters are still held
+       in reset.

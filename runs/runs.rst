@@ -172,8 +172,9 @@ and 20), ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
 ``top_clock_tree.rst`` (runs 9 and 10), ``imaging_pipeline.rst`` (runs 10
 and 12), ``top_signoff_first.rst`` (runs 12 and 14), ``top_run18.rst``
 (runs 16 and 18), ``rtl_freeze.rst``, ``scan_shift.rst``,
-``flat_timing.rst``, ``gds.rst``, ``antenna_strict.rst``, ``ci_time.rst`` (time of the checks of
-every landing).
+``flat_timing.rst``, ``gds.rst``, ``antenna_strict.rst``,
+``array_testbench.rst`` (the array's own testbench, sign-off of run 11
+again), ``ci_time.rst`` (time of the checks of every landing).
 
 The placed pictures are of runs 5 and 7 (``corr_array_placed.png``,
 ``frieze_corr_placed.png``). ``frieze_corr_routed.png`` shows run 22, and

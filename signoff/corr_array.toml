@@ -53,6 +53,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are replaced and stitched in the flow after synthesis"
 
+# the array alone, with clears swept over every cycle of a readout and resets in mid-traffic
+[[extra_bench]]
+top = "corr_array_tb"
+files = ["tests/corr_array_tb.sv"]
+plusargs = [
+  "+test=counts +seed=1 +verilator+rand+reset+2",
+  "+test=clear +seed=2 +verilator+rand+reset+2",
+  "+test=reset +seed=3 +verilator+rand+reset+2",
+  "+test=snapshot +seed=4 +verilator+rand+reset+2",
+]
+
 # the chip testbench that tests the array where it stands instantiates these
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,0 +1,51 @@
+Array testbench
+===============
+
+The array's mutant draw had four survivors under the chip testbench, two
+over all modules and two in control logic. ``'!station_clear'`` stuck at 1
+in the logic of ``readout_start`` and ``snapshot_hit`` never reset change
+the array's ports, but the chip hides both. The readout unit ignores
+``readout_start`` during its own copy of the clear, and the link unit's
+registers are in reset together with the array. The answer is a testbench
+of the array alone, ``tests/corr_array_tb.sv`` (``doc/verification.rst``,
+"Array testbench"), which sign-off runs as an ``[[extra_bench]]`` of
+``corr_array``. No RTL, constraint or flow file changed, so the databases of
+run 11 stand.
+
+Its first version sweeps a clear over every cycle around a dump and found
+that the RTL can raise ``readout_start`` with no count after it when the
+clear is taken two cycles after the select of count 0. The readout unit
+discards that start, and the plan's section "Correlator array" now says
+so. The bench allows it up to two cycles after the clear. The mutant gives
+the same pulse one cycle later and is caught. Resets put on a cycle of
+``dump_loaded``, ``readout_start`` and ``snapshot_hit``, checked before the
+next rising edge, were added for the second survivor.
+
+Sign-off of ``corr_array`` on run 11's databases, 25 December, with
+``--only design,bench,coverage,mutants`` (``build/signoff_array_func_s14``),
+then ``--only mutants`` after the resets on pulses were added
+(``build/signoff_array_mut_s14``), then the whole run with ``--record``
+(``build/signoff/corr_array``, 15 min 52 s at ``-j 8``)::
+
+  PASS  mutants      2 of 2 items passed, 803 s
+          note: all: 93.3% by the design's own bench alone, which is what binds at a release
+          note: survivor 13 (all): rtl/correlator.sv:19: ... clear stuck at 0 in '!clear', in the logic of ... match
+          note: control: 90.0% by the design's own bench alone, which is what binds at a release
+          note: survivor 99 (control): rtl/array_row.sv:83: g_row[5].u_row.station_valid is never reset
+  SIGNOFF PASS corr_array: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+============================== ============== ===================== ==============
+draw                           chip bench     first array bench     final bench
+============================== ============== ===================== ==============
+all modules (bar 85%)          28 of 30       29 of 30              29 of 30
+control logic (bar 70%)        18 of 20       18 of 20              19 of 20
+============================== ============== ===================== ==============
+
+The figures of the whole run equal those of ``signoff.csv`` except two.
+The sample latency is now 4.24 ``rx_clk`` cycles, as the chip testbench of
+release 1.1 measures it. The row was recorded at 4.22 on 23 December by an
+earlier version of the testbench, and the top's row still holds that
+figure, within the record check's 2%. Power is 18.6197 mW against 18.6203 mW. ``gatesim`` ran
+the chip testbench's nine runs on both netlists (18 of 18 items) and does
+not run the extra bench. Both survivors left are traced in
+``doc/verification.rst``.

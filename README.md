@@ -89,7 +89,7 @@ them), the test protocol and integration notes (`doc/integration.rst`),
 the pad list and bond diagram (`doc/pads.rst`, whose pin numbering must be
 checked against the previous correlator's pinout), a bit-exact reference
 model (`model/`), RTL of both levels, the chip testbench with the reset
-tests, constraints for the func, shift and capture modes, the flow of both
+tests, an array testbench (clears in every cycle of a readout), constraints for the func, shift and capture modes, the flow of both
 levels to GDS with pad ring, macro and pad register placement by query,
 power grids, scan chains, the hand-built receiver capture tree, a scripted
 ECO stage on the routed top that repairs on sign-off's own parasitics, seal
@@ -163,4 +163,4 @@ hours on this die and run on their own (`make drc-extra`).
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | run table, run records, pictures |
 | `scripts/` | the project's own checks |
-| `tests/` | model tests, four-state and scan shift testbenches |
+| `tests/` | model tests, the array testbench, four-state and scan shift testbenches |
