@@ -13,7 +13,8 @@ sends both to the instrument computer. It is built in IHP SG13G2 at
 
 **Status: not signed off.** `corr_array` is signed off: its routed block
 (run 11, rebuilt byte for byte since) gives SIGNOFF PASS, drc and lvs on
-its GDS included. The routed top (run 22), in the sign-off of
+its GDS included, last run in full at commit d26b808 with the array's own
+testbench added. The routed top (run 22), in the sign-off of
 release 1.1, passes every check but one, and every own check of the routed
 chip. The open item is
 sign-off's `routing` check, which counts the 48 signal ports as signal
@@ -75,7 +76,7 @@ bench of commit 63d85c8, run by sign-off on run 22's databases.
 | scan | four chains, full scan, clock gating | four chains of 2,373 to 2,375 cycles through the array, shifted on the routed netlists; membership and balance also traced on the placed levels in CI | `scripts/scan_shift.sh`, run 22; `scripts/scan_chains.sh` | 62c5b16 |
 | four-state reset | no control output unknown after reset | pass on the routed netlists | `scripts/four_state.sh`, run 22 | 62c5b16 |
 | bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL (`doc/verification.rst`), and on the synthesized and routed netlists from three random starts and from all ones | sign-off `bench`, `gatesim`, release 1.1 | 63d85c8 |
-| mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20; array pass | sign-off `mutants` | 63d85c8 |
+| mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20 (63d85c8); array 28 of 30 and 18 of 20 by the chip testbench, 29 and 19 with the array testbench (d26b808, `runs/array_testbench.rst`) | sign-off `mutants` | 63d85c8, d26b808 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
 | GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules pass on the top's GDS with the array as a black box (863 rules, 9 h 4 min) and on the array's own GDS (862 rules) | sign-off `drc`, `lvs`, run 22; `make drc-extra` on release 1.1's GDS, and the array's drc alone on its GDS of release 1.1 (`runs/release.rst`, `runs/gds.rst`) | 62c5b16 |
 | antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 10 gates at cumulative ratios of 200.3 to 204.4, within its allowance of 220 | sign-off `antenna`, run 22; `make antenna-strict` on release 1.1's GDS (`runs/antenna_strict.rst`) | 62c5b16 |
