@@ -90,7 +90,9 @@ bench and mutants ended after 8.6 minutes, the top was placed after
 12.2 minutes, and the chain trace took 6 s after it.
 The landing checks of commits 0a9f55a, e4ff1a8, 9b9e827, 2c4a209 and
 02e0c2b reported CI passing in 873 s, 824 s, 819 s, 799 s and 952 s on
-their own host. A fresh clone of e4ff1a8 passed in
+their own host. A fresh clone of 8d67685, the first commit with the
+array's testbench in its sign-off configuration, passed in 742 s here with
+an empty HOME and nothing else running. A fresh clone of e4ff1a8 passed in
 808 s here, beside sign-off's ``routing`` check on 4 threads for its first
 six minutes.
 
