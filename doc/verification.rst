@@ -330,7 +330,7 @@ The chip testbench remains the array's own bench.
      - 1.1 s
 
 Wall times are from one build of the bench with Verilator's default
-optimization on this machine, session of 25 December. Every run prints the
+optimization on this machine, on 25 December. Every run prints the
 latency from the edge that takes in a dump's last word: ``dump_loaded`` 3,
 ``readout_start`` 6 and ``snapshot_hit`` 3 cycles, the same in every run.
 
