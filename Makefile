@@ -233,7 +233,7 @@ bond: build/frieze_corr/final.odb scripts/bond_diagram.py
 SIGNOFF_CI = build/signoff_ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: check check-flow check-model check-bench check-placed check-placed-array check-placed-top check-placed-top-layout check-floorplan \
+.PHONY: check check-flow check-model check-bench check-bench-top check-bench-array check-placed check-placed-array check-placed-top check-placed-top-layout check-floorplan \
   check-chains check-four-state signoff
 # the top is placed on views of the placed array, as CI does; a later plain make rebuilds it on the
 # routed array's views
@@ -245,6 +245,7 @@ check:
 # array, the model tests and the four-state check run beside the top's flow. The flow's metrics
 # reports, which no check reads, are skipped here; the databases are the same without them.
 BENCH_CORES ?= 6
+ARRAY_BENCH_CORES ?= 3
 
 check-flow:
 	$(MAKE) -j 3 --output-sync=target check-model check-four-state check-placed check-floorplan check-chains \
@@ -254,8 +255,14 @@ check-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_view_corners.py tests/test_antenna_ratios.py
 
 check-bench:
-	signoff run signoff/corr_array.toml --only lock,design --out $(SIGNOFF_CI)/corr_array_design
+	$(MAKE) -j 2 --output-sync=target check-bench-top check-bench-array
+
+check-bench-top:
 	signoff run signoff/frieze_corr.toml --only lock,design,bench,mutants -j $(BENCH_CORES) --out $(SIGNOFF_CI)/frieze_corr_bench
+
+# the array's bench check runs the chip testbench where it tests the array and the array's own testbench
+check-bench-array:
+	signoff run signoff/corr_array.toml --only lock,design,bench -j $(ARRAY_BENCH_CORES) --out $(SIGNOFF_CI)/corr_array_bench
 
 check-placed: check-placed-array check-placed-top check-placed-top-layout
 

@@ -282,11 +282,12 @@ Tries at 01:07 UTC (``build/signoff_routing_s9``, 436 s), at 02:41 UTC
 (``build/signoff_routing_s10``, 419 s), at 03:06 UTC
 (``build/signoff_routing_s11``, 369 s), at 03:36 UTC
 (``build/signoff_routing_s12``, 326 s), at 03:58 UTC
-(``build/signoff_routing_s13``, 405 s) and at 04:27 UTC on 25 December
-(``build/signoff_routing_s14``, 450 s), all with sign-off 1.6d, gave the
+(``build/signoff_routing_s13``, 405 s), at 04:27 UTC
+(``build/signoff_routing_s14``, 450 s) and at 08:22 UTC on 25 December
+(``build/signoff_routing_s15``, 335 s), all with sign-off 1.6d, gave the
 same finding again::
 
-  OPEN  routing      5 of 6 items passed, 450 s
+  OPEN  routing      5 of 6 items passed, 335 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
 
 The own checks of the routed chip, with the chain balance rule and the two

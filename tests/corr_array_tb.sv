@@ -913,7 +913,7 @@ module corr_array_tb;
   task automatic test_counts();
     start_bench();
     activity = "dumps";
-    wait_dump_open(40);
+    wait_dump_open(130);
     finish_traffic();
   endtask
 
