@@ -260,9 +260,12 @@ check-bench:
 check-bench-top:
 	signoff run signoff/frieze_corr.toml --only lock,design,bench,mutants -j $(BENCH_CORES) --out $(SIGNOFF_CI)/frieze_corr_bench
 
-# the array's bench check runs the chip testbench where it tests the array and the array's own testbench
+# The array's lock and design checks, and the array testbench on the RTL. Sign-off's bench check
+# of the array runs the chip testbench, which check-bench-top runs already; the array testbench, an
+# [[extra_bench]], runs in sign-off only inside coverage and mutants, so CI runs it by script.
 check-bench-array:
-	signoff run signoff/corr_array.toml --only lock,design,bench -j $(ARRAY_BENCH_CORES) --out $(SIGNOFF_CI)/corr_array_bench
+	signoff run signoff/corr_array.toml --only lock,design --out $(SIGNOFF_CI)/corr_array_design
+	ARRAY_TB_JOBS=$(ARRAY_BENCH_CORES) scripts/array_tb.sh
 
 check-placed: check-placed-array check-placed-top check-placed-top-layout
 

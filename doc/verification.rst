@@ -314,23 +314,31 @@ The chip testbench remains the array's own bench.
      - content
      - wall time
    * - ``test=counts +seed=1``
-     - 40 dumps with random and correlated sample bits, all four flags
-     - 1.2 s
+     - 130 dumps with random and correlated sample bits, all four flags
+       (``first`` set on 5 of them, ``last`` on 4, ``cal`` on 30)
+     - 2.0 s
    * - ``test=clear +seed=2``
      - a clear in each cycle from 10 cycles before a dump end to 10 cycles
        after its last count (316 offsets), then clears among the words of a dump
-     - 11.7 s
+     - 10.1 s
    * - ``test=reset +seed=3``
      - ``rst_n`` at random points of a dump and its readout, alone and during a
        clear, and in a cycle of ``dump_loaded`` and of ``readout_start``
-     - 1.8 s
+     - 0.9 s
    * - ``test=snapshot +seed=4``
      - 12 arms at random points, some held past a second dump end, then ``rst_n``
        in the cycle of ``snapshot_hit`` three times
-     - 1.1 s
+     - 0.8 s
 
-Wall times are from one build of the bench with Verilator's default
-optimization on this machine, on 25 December. Every run prints the
+CI runs the same four runs on the RTL with ``scripts/array_tb.sh``, which
+reads them from ``signoff/corr_array.toml``, because sign-off's ``bench``
+check of the array runs the chip testbench and runs this one only inside
+``coverage`` and ``mutants``. The script models the kit's clock gate cell
+from its Liberty statetable (``tests/cases/clock_gate_cell.sv``); it failed
+as it should on a copy of the RTL in which ``snapshot_hit`` is never reset
+(``snapshot`` run, ``outputs_during_reset``). Wall times are from that
+script with Verilator's default optimization on this machine, on
+25 December, beside a flow run. Every run prints the
 latency from the edge that takes in a dump's last word: ``dump_loaded`` 3,
 ``readout_start`` 6 and ``snapshot_hit`` 3 cycles, the same in every run.
 
@@ -362,15 +370,22 @@ first cycle are not checked, only their order. A ``readout_start`` up to two
 cycles after a clear was taken may have no count after it, as
 :doc:`plan` allows. An arm within five cycles of a dump end may take that
 word or the next. The flags ``last`` and ``cal`` are set on few dumps that
-are checked in full (``last`` on one dump of the counts run). ``scan_out``
-is not checked. The routed array netlist of run 11 also passed all four
-runs, at zero delay from random register values and with the same
-latencies, in one trial with cell models read from the kit's Liberty
-and a behavioural latch for the clock gate cell. Sign-off's gate check
-runs the chip testbench only.
+are checked in full: ``last`` on four dumps of the counts run and one of
+the snapshot run, ``cal`` on 49 over the four runs, 30 of them in the
+counts run. ``scan_out`` is not
+checked: the RTL ties it to 0, and the chains are inserted by the flow and
+shifted on the routed netlists by ``scripts/scan_shift.sh``. The routed
+array netlist of run 11 passed all four runs of the earlier version, whose
+counts run checked 40 dumps, at zero delay from random register values and
+with the same latencies, in one trial with cell models read from the kit's
+Liberty and a behavioural latch for the clock gate cell. Sign-off's gate
+check runs the chip testbench only.
 
 The bench was built on copies of the array RTL that each carry one change.
-Each change makes at least one run fail.
+Each change makes at least one run fail. The table was made with the
+earlier counts run of 40 dumps. The counts run of 130 dumps draws the same
+words up to its 40th dump, so a change that failed it before still fails
+it at the same check; the other three runs did not change.
 
 .. list-table::
    :header-rows: 1
