@@ -49,3 +49,26 @@ figure, within the record check's 2%. Power is 18.6197 mW against 18.6203 mW. ``
 the chip testbench's nine runs on both netlists (18 of 18 items) and does
 not run the extra bench. Both survivors left are traced in
 ``doc/verification.rst``.
+
+Counts run of 130 dumps, and the bench in CI
+--------------------------------------------
+
+The ``counts`` run checked 40 dumps, on which ``last`` was set once. It now
+waits for 130 dumps (commit 263e615): ``first`` is set on 5 of them,
+``last`` on 4 and ``cal`` on 30, and the run takes 2.0 s on the RTL. The
+other runs did not change. ``make check`` ran only the array's ``lock`` and
+``design`` checks. Giving it the array's ``bench`` check as well ran the
+chip testbench a second time, since sign-off runs an ``[[extra_bench]]``
+only inside ``coverage`` and ``mutants`` (fresh clone of 263e615, 512 s at
+low priority beside a rebuild of the array). ``scripts/array_tb.sh`` now
+runs the four runs of ``signoff/corr_array.toml`` on the RTL in CI (commit
+01444b1), with the kit's clock gate modelled from its Liberty statetable.
+On a copy of the RTL in which ``snapshot_hit`` is never reset it failed
+the ``snapshot`` run at ``outputs_during_reset``, as the fault table of
+``doc/verification.rst`` has it. A fresh clone of 01444b1 passed CI in
+579 s at low priority beside the same rebuild, the array testbench taking
+85 s of it on three threads. With ``--netlist``, added after 01444b1, the
+script runs the same bench
+on a netlist of the array at zero delay, with the other cells modelled from
+the kit's typical Liberty; on the synthesized netlist of this session's
+rebuild all four runs passed.

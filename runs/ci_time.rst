@@ -96,6 +96,14 @@ an empty HOME and nothing else running. A fresh clone of e4ff1a8 passed in
 808 s here, beside sign-off's ``routing`` check on 4 threads for its first
 six minutes.
 
+The landing check of commit 5768a0a reported CI passing in 691 s on its
+own host. On a new machine of the same kind, fresh clones with an empty
+HOME, run at ``nice -n 19`` beside the rebuild of both levels by
+``make signoff`` on 8 threads, passed in 512 s at commit 263e615 (the
+array's ``bench`` check in CI, which ran the chip testbench again) and in
+579 s at commit 01444b1 (the array testbench by ``scripts/array_tb.sh``,
+85 s, and pytest installed again into a new venv).
+
 =========================================== ========== ==========
 fresh clone, this machine                   e85cd00    1298d3f
 =========================================== ========== ==========

@@ -3,12 +3,23 @@
 # [[extra_bench]] of corr_array names. Sign-off runs that bench only inside its coverage and mutant
 # checks, so CI runs it here. Every run must end with BENCH PASS and exit 0.
 #   scripts/array_tb.sh [RTL_DIR [OUT]]
+#   scripts/array_tb.sh --netlist NETLIST [OUT]
 # RTL_DIR (default rtl) holds the array's RTL files, by the names of designs/corr_array.json. The
 # kit's clock gate cell, which the RTL instantiates, is modelled in tests/cases/clock_gate_cell.sv.
+# With --netlist the bench runs on a netlist of corr_array at zero delay, with the other cells
+# modelled from the kit's typical Liberty, as scripts/scan_shift.sh models them.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl=${1:-$root/rtl}
-out=${2:-build/array_tb}
+netlist=
+if [ "${1:-}" = --netlist ]; then
+  netlist=${2:?--netlist takes a netlist}
+  shift 2
+  out=${1:-build/array_tb_netlist}
+  rtl=$root/rtl
+else
+  rtl=${1:-$root/rtl}
+  out=${2:-build/array_tb}
+fi
 jobs=${ARRAY_TB_JOBS:-3}
 
 fail() {
@@ -16,7 +27,7 @@ fail() {
   exit 1
 }
 
-for tool in verilator python3 timeout; do
+for tool in verilator python3 timeout ${netlist:+yosys}; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 
@@ -46,6 +57,18 @@ done
 
 rm -rf "$out"
 mkdir -p "$out"
+if [ -n "$netlist" ]; then
+  [ -s "$netlist" ] || fail "netlist $netlist missing or empty"
+  kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+  # the clock gate's Liberty function is a statetable, which read_liberty leaves out; the model of
+  # tests/cases takes its place
+  yosys -q -l "$out/models.log" -p "
+    read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    write_verilog -noattr $out/cells.v" || fail "cell models not written"
+  grep -q 'module sg13g2_dfrbpq_1' "$out/cells.v" || fail "no flip-flop model in $out/cells.v"
+  ! grep -q 'module sg13g2_slgcp_1' "$out/cells.v" || fail "clock gate model not removed from $out/cells.v"
+  files="$out/cells.v $netlist"
+fi
 timeout 900 verilator --binary --timing --timescale 1ns/1ps -j "$jobs" --build-jobs "$jobs" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
   --top-module corr_array_tb -Mdir "$out/obj" "$root/tests/cases/clock_gate_cell.sv" $files \
