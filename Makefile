@@ -258,14 +258,13 @@ check-bench:
 	$(MAKE) -j 2 --output-sync=target check-bench-top check-bench-array
 
 check-bench-top:
-	signoff run signoff/frieze_corr.toml --only lock,design,bench,mutants -j $(BENCH_CORES) --out $(SIGNOFF_CI)/frieze_corr_bench
+	signoff run signoff/frieze_corr.toml --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) \
+	  --out $(SIGNOFF_CI)/frieze_corr_bench
 
-# The array's lock and design checks, and the array testbench on the RTL. Sign-off's bench check
-# of the array runs the chip testbench, which check-bench-top runs already; the array testbench, an
-# [[extra_bench]], runs in sign-off only inside coverage and mutants, so CI runs it by script.
+# the array's bench check runs the chip testbench; its coverage and mutants also run the array testbench
 check-bench-array:
-	signoff run signoff/corr_array.toml --only lock,design --out $(SIGNOFF_CI)/corr_array_design
-	ARRAY_TB_JOBS=$(ARRAY_BENCH_CORES) scripts/array_tb.sh
+	signoff run signoff/corr_array.toml --only lock,design,bench,coverage,mutants -j $(ARRAY_BENCH_CORES) \
+	  --out $(SIGNOFF_CI)/corr_array_bench
 
 check-placed: check-placed-array check-placed-top check-placed-top-layout
 

@@ -330,10 +330,10 @@ The chip testbench remains the array's own bench.
        in the cycle of ``snapshot_hit`` three times
      - 0.8 s
 
-CI runs the same four runs on the RTL with ``scripts/array_tb.sh``, which
-reads them from ``signoff/corr_array.toml``, because sign-off's ``bench``
-check of the array runs the chip testbench and runs this one only inside
-``coverage`` and ``mutants``. The script models the kit's clock gate cell
+Sign-off's ``bench`` check of the array runs the chip testbench, and this
+one runs only inside the array's ``coverage`` and ``mutants``, which CI
+runs. ``scripts/array_tb.sh`` runs the same four runs, which it reads from
+``signoff/corr_array.toml``, on the RTL or on a netlist. It models the kit's clock gate cell
 from its Liberty statetable (``tests/cases/clock_gate_cell.sv``); it failed
 as it should on a copy of the RTL in which ``snapshot_hit`` is never reset
 (``snapshot`` run, ``outputs_during_reset``). Wall times are from that
@@ -375,11 +375,11 @@ the snapshot run, ``cal`` on 49 over the four runs, 30 of them in the
 counts run. ``scan_out`` is not
 checked: the RTL ties it to 0, and the chains are inserted by the flow and
 shifted on the routed netlists by ``scripts/scan_shift.sh``. The routed
-array netlist of run 11 passed all four runs of the earlier version, whose
-counts run checked 40 dumps, at zero delay from random register values and
-with the same latencies, in one trial with cell models read from the kit's
-Liberty and a behavioural latch for the clock gate cell. Sign-off's gate
-check runs the chip testbench only.
+array netlist of run 11, rebuilt byte for byte on 25 December, passes all
+four runs with ``scripts/array_tb.sh --netlist`` at zero delay from random
+register values, with the same latencies and flag counts. That run is not
+part of CI or of ``make signoff``. Sign-off's gate check runs the chip
+testbench only.
 
 The bench was built on copies of the array RTL that each carry one change.
 Each change makes at least one run fail. The table was made with the

@@ -60,8 +60,8 @@ other runs did not change. ``make check`` ran only the array's ``lock`` and
 ``design`` checks. Giving it the array's ``bench`` check as well ran the
 chip testbench a second time, since sign-off runs an ``[[extra_bench]]``
 only inside ``coverage`` and ``mutants`` (fresh clone of 263e615, 512 s at
-low priority beside a rebuild of the array). ``scripts/array_tb.sh`` now
-runs the four runs of ``signoff/corr_array.toml`` on the RTL in CI (commit
+low priority beside a rebuild of the array). ``scripts/array_tb.sh`` then
+ran the four runs of ``signoff/corr_array.toml`` on the RTL in CI (commit
 01444b1), with the kit's clock gate modelled from its Liberty statetable.
 On a copy of the RTL in which ``snapshot_hit`` is never reset it failed
 the ``snapshot`` run at ``outputs_during_reset``, as the fault table of
@@ -71,4 +71,17 @@ the ``snapshot`` run at ``outputs_during_reset``, as the fault table of
 script runs the same bench
 on a netlist of the array at zero delay, with the other cells modelled from
 the kit's typical Liberty; on the synthesized netlist of this session's
-rebuild all four runs passed.
+rebuild all four runs passed, and on the routed netlist of run 11, which
+the rebuild gave again byte for byte (``6_final.odb`` md5 bbee2d54), all
+four passed with latencies ``dump_loaded`` 3, ``readout_start`` 6 and
+``snapshot_hit`` 3 cycles and the flag counts of the RTL runs (0.6, 2.8,
+0.2 and 0.1 s).
+
+CI is meant to run sign-off's coverage as well as its bench and mutants,
+and it ran neither level's coverage nor the array's mutants. Measured on
+this machine beside the rebuild, coverage took 62 s for the top at ``-j 4``
+and 92 s for the array at ``-j 3``, and the array's mutants 152 s at
+``-j 4`` (29 of 30 and 19 of 20, the same survivors 13 and 99). The
+array's coverage runs the array testbench, so ``make check`` now runs
+``--only lock,design,bench,coverage,mutants`` at both levels, and
+``scripts/array_tb.sh`` is left for runs by hand on the RTL or a netlist.

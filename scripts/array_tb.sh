@@ -1,7 +1,7 @@
 #!/bin/bash
-# The array testbench (tests/corr_array_tb.sv) on the array's RTL, with the runs that sign-off's
-# [[extra_bench]] of corr_array names. Sign-off runs that bench only inside its coverage and mutant
-# checks, so CI runs it here. Every run must end with BENCH PASS and exit 0.
+# The array testbench (tests/corr_array_tb.sv) with the runs that sign-off's [[extra_bench]] of
+# corr_array names, outside sign-off, which runs it only inside coverage and mutants and never on
+# a netlist. Every run must end with BENCH PASS and exit 0.
 #   scripts/array_tb.sh [RTL_DIR [OUT]]
 #   scripts/array_tb.sh --netlist NETLIST [OUT]
 # RTL_DIR (default rtl) holds the array's RTL files, by the names of designs/corr_array.json. The

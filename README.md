@@ -33,8 +33,9 @@ Releases (`runs/release.rst`):
 | after 1.1 | 63d85c8 | sign-off's drc with the kit's extra rules, which a release of this die leaves out, passes on release 1.1's GDS (`make drc-extra`, 9 h), where the array is a black box, and on the array's own GDS of release 1.1 (862 rules, 27 min) |
 | rebuild | d634728 | `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: databases byte-identical to run 22, GDS equal in content, the same timing, power, size and bench figures as 1.1, and the same verdicts except `lock`, which had nothing to compare in the clone's folder (5 h 27 min) |
 
-CI runs `make check` (`.ci/run`). It runs the bench and mutants, and the
-array testbench on the RTL, beside the flow through placement, early sign-off of both levels, the floorplan
+CI runs `make check` (`.ci/run`). It runs sign-off's bench, coverage and
+mutants of both levels (the array's coverage and mutants run the array
+testbench as well) beside the flow through placement, early sign-off of both levels, the floorplan
 check, a trace of the scan chains as stitched in the placed levels
 (`scripts/scan_chains.sh`) and the four-state check. A fresh clone with
 an empty HOME passed in 770 s at commit 8cfbbaa on this machine with
@@ -140,7 +141,7 @@ SG13G2 kit at `$PDK_ROOT`.
 |---|---|
 | `make` | builds `corr_array` through routing and its GDS, writes its views, then the top and its GDS |
 | `make gds` | streams both levels, the top with its seal ring and fill |
-| `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench and mutants, the array testbench (`scripts/array_tb.sh`), the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan targets, scan chains of the placed levels, four-state reset on the synthesized netlists |
+| `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench, coverage and mutants of both levels, the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan targets, scan chains of the placed levels, four-state reset on the synthesized netlists |
 | `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers); `SIGNOFF_FLAGS=--release` for a release |
 | `make drc-extra` | sign-off's drc with the kit's extra rules on the top's GDS |
 | `make antenna-strict` | the kit's antenna deck, changed at run time to count a layer's metal only until a diode is joined, on the top's GDS (nets across the array's edge, which sign-off's `antenna` reads from an abstract without antenna values), judged by `scripts/antenna_ratios.py` |
