@@ -102,7 +102,18 @@ HOME, run at ``nice -n 19`` beside the rebuild of both levels by
 ``make signoff`` on 8 threads, passed in 512 s at commit 263e615 (the
 array's ``bench`` check in CI, which ran the chip testbench again) and in
 579 s at commit 01444b1 (the array testbench by ``scripts/array_tb.sh``,
-85 s, and pytest installed again into a new venv).
+85 s, and pytest installed again into a new venv). Commit ac42615 adds
+sign-off's coverage at both levels and the array's mutants to CI, and a
+fresh clone passed in 734 s, the same way beside the top's flow. Its
+sign-off checks took:
+
+============ ============================ ============================
+check        ``frieze_corr`` (``-j 6``)   ``corr_array`` (``-j 3``)
+============ ============================ ============================
+bench        122 s                        350 s
+coverage     145 s                        360 s
+mutants      506 s                        536 s
+============ ============================ ============================
 
 =========================================== ========== ==========
 fresh clone, this machine                   e85cd00    1298d3f

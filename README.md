@@ -44,9 +44,9 @@ runs (`runs/ci_time.rst`). CI on the landings of commits abcefa5,
 0a9f55a, e4ff1a8, 9b9e827, 2c4a209 and 02e0c2b reported 1,042 s, 873 s,
 824 s, 819 s, 799 s and 952 s on the landing host, whose logs are not kept
 here. Those commits changed only documents, so the spread is the host's.
-The landing of 5768a0a reported 691 s. With the array testbench added to
-CI, a fresh clone of 01444b1 passed in 579 s on a new machine, at low
-priority beside a rebuild of both levels.
+The landing of 5768a0a reported 691 s. With coverage at both levels and
+the array's mutants added to CI, a fresh clone of ac42615 passed in 734 s
+on a new machine, at low priority beside a rebuild of both levels.
 
 ## Targets
 
