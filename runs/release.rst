@@ -270,6 +270,60 @@ and signal layers of both levels. The whole run took 5 h 27 min
 rebuilds release 1.1's databases and verdicts, and the chip is not signed
 off for the same single reason.
 
+Rebuild on a second new machine
+-------------------------------
+
+The machine was replaced again before this session, and the cache folder
+was empty. ``make signoff SIGNOFF_FLAGS=--record`` ran with 8 threads on
+commit 263e615 (the array testbench's ``counts`` run of 130 dumps, which
+changes no flow input) from 08:52 to 11:38 UTC on 25 December, 2 h 46 min
+in all. The later commits of that day change CI targets, a script that
+sign-off does not run, and documents. The flow reached the top's routed
+database at 09:52 and its final database at 10:29, and every database is
+again byte-identical to run 22:
+
+========================== ============ ==========================
+database                   md5          same as run 22
+========================== ============ ==========================
+array, final               bbee2d54     yes
+top, routed                bbc67204     yes
+top, final                 c8261033     yes
+========================== ============ ==========================
+
+The GDS files (top 87b10fbc, array 3c3a45b9) differ in their bytes from
+the earlier builds, as before. No earlier GDS was left on this machine, so
+their content was not compared.
+
+``corr_array`` (654 s)::
+
+  PASS  mutants      2 of 2 items passed, 582 s
+          note: survivor 13 (all): rtl/correlator.sv:19: ... clear stuck at 0 in '!clear', in the logic of ... match
+          note: survivor 99 (control): rtl/array_row.sv:83: g_row[5].u_row.station_valid is never reset
+  SIGNOFF PASS corr_array: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+``frieze_corr`` (2,591 s)::
+
+  OPEN  routing      5 of 6 items passed, 614 s
+          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
+  SIGNOFF OPEN frieze_corr (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+
+Without ``--release`` the pending 'tool:' row leaves the top open rather
+than failed, so ``make`` ended with status 0. That does not sign the chip
+off. Every other check passed, the array's mutants at 29 of 30 and 19 of
+20 and the top's at 26 of 30 and 16 of 20 with the same eight survivors
+as release 1.1. ``--record`` rewrote ``signoff.csv`` with two figures
+changed: the top's sample latency from 4.22 to 4.24 ``rx_clk`` cycles
+(the testbench of release 1.1, as ``array_testbench.rst`` explains) and
+its power from 82.0814 to 82.0301 mW, the figure that the release and the
+rebuild of d634728 also gave. The own checks of the routed chip passed:
+scan shift (chains of 2,373 to 2,375 cycles), four-state reset,
+floorplan and flat utilization (50.0%), flat timing (slow setup +0.552 ns,
+hold +0.211 ns; fast setup +1.258 ns, hold +0.050 ns), the array's views
+by corner, signal layers of both levels, 38 signal nets over the SRAMs and
+16 cells on the receiver pad paths. The committed flat timing, clock
+arrival and bus latency reports were rewritten with equal content and
+new dates.
+
 Later checks of run 22
 ----------------------
 
@@ -285,7 +339,7 @@ Tries at 01:07 UTC (``build/signoff_routing_s9``, 436 s), at 02:41 UTC
 (``build/signoff_routing_s13``, 405 s), at 04:27 UTC
 (``build/signoff_routing_s14``, 450 s) and at 08:22 UTC on 25 December
 (``build/signoff_routing_s15``, 335 s), all with sign-off 1.6d, gave the
-same finding again::
+same finding again, and so did the whole sign-off of the rebuild above::
 
   OPEN  routing      5 of 6 items passed, 335 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...

@@ -13,10 +13,10 @@ sends both to the instrument computer. It is built in IHP SG13G2 at
 
 **Status: not signed off.** `corr_array` is signed off: its routed block
 (run 11, rebuilt byte for byte since) gives SIGNOFF PASS, drc and lvs on
-its GDS included, last run in full at commit d26b808 with the array's own
-testbench added. The routed top (run 22), in the sign-off of
-release 1.1, passes every check but one, and every own check of the routed
-chip. The open item is
+its GDS included, last run in full at commit 263e615 on a rebuild from an
+empty cache. The routed top (run 22), in the sign-off of release 1.1 and
+again in that rebuild, passes every check but one, and every own check of
+the routed chip. The open item is
 sign-off's `routing` check, which counts the 48 signal ports as signal
 wiring above TopMetal1, because their pins are the kit's bond pads on
 TopMetal2. That is a fault of the check, listed as a 'tool:' row in
@@ -32,6 +32,7 @@ Releases (`runs/release.rst`):
 | 1.1 | 63d85c8 | the same verdicts on the same databases, with a fault of the testbench's model fixed (a snapshot sent across a restart), which the coverage check found in a release sign-off of commit 222fbc2, after `make gds` had rebuilt both levels byte for byte on a new machine |
 | after 1.1 | 63d85c8 | sign-off's drc with the kit's extra rules, which a release of this die leaves out, passes on release 1.1's GDS (`make drc-extra`, 9 h), where the array is a black box, and on the array's own GDS of release 1.1 (862 rules, 27 min) |
 | rebuild | d634728 | `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: databases byte-identical to run 22, GDS equal in content, the same timing, power, size and bench figures as 1.1, and the same verdicts except `lock`, which had nothing to compare in the clone's folder (5 h 27 min) |
+| rebuild | 263e615 | `make signoff SIGNOFF_FLAGS=--record` on a second new machine from an empty cache folder: databases byte-identical to run 22, `corr_array` SIGNOFF PASS, the top open on `routing` alone, every own check passing, `runs/signoff.csv` rewritten (2 h 46 min) |
 
 CI runs `make check` (`.ci/run`). It runs sign-off's bench, coverage and
 mutants of both levels (the array's coverage and mutants run the array
@@ -80,7 +81,7 @@ bench of commit 63d85c8, run by sign-off on run 22's databases.
 | scan | four chains, full scan, clock gating | four chains of 2,373 to 2,375 cycles through the array, shifted on the routed netlists; membership and balance also traced on the placed levels in CI | `scripts/scan_shift.sh`, run 22; `scripts/scan_chains.sh` | 62c5b16 |
 | four-state reset | no control output unknown after reset | pass on the routed netlists | `scripts/four_state.sh`, run 22 | 62c5b16 |
 | bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL (`doc/verification.rst`), and on the synthesized and routed netlists from three random starts and from all ones | sign-off `bench`, `gatesim`, release 1.1 | 63d85c8 |
-| mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20 (63d85c8); array 28 of 30 and 18 of 20 by the chip testbench, 29 and 19 with the array testbench (d26b808, `runs/array_testbench.rst`) | sign-off `mutants` | 63d85c8, d26b808 |
+| mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20 (63d85c8); array 28 of 30 and 18 of 20 by the chip testbench, 29 and 19 with the array testbench (`runs/array_testbench.rst`); the same in the rebuild of 263e615 | sign-off `mutants` | 63d85c8, 263e615 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
 | GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules pass on the top's GDS with the array as a black box (863 rules, 9 h 4 min) and on the array's own GDS (862 rules) | sign-off `drc`, `lvs`, run 22; `make drc-extra` on release 1.1's GDS, and the array's drc alone on its GDS of release 1.1 (`runs/release.rst`, `runs/gds.rst`) | 62c5b16 |
 | antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 10 gates at cumulative ratios of 200.3 to 204.4, within its allowance of 220 | sign-off `antenna`, run 22; `make antenna-strict` on release 1.1's GDS (`runs/antenna_strict.rst`) | 62c5b16 |
