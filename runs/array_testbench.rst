@@ -44,8 +44,9 @@ control logic (bar 70%)        18 of 20       18 of 20              19 of 20
 The figures of the whole run equal those of ``signoff.csv`` except two.
 The sample latency is now 4.24 ``rx_clk`` cycles, as the chip testbench of
 release 1.1 measures it. The row was recorded at 4.22 on 23 December by an
-earlier version of the testbench, and the top's row still holds that
-figure, within the record check's 2%. Power is 18.6197 mW against 18.6203 mW. ``gatesim`` ran
+earlier version of the testbench, and the top's row held that figure,
+within the record check's 2%, until the rebuild of 263e615 recorded 4.24
+(``release.rst``, "Rebuild on a second new machine"). Power is 18.6197 mW against 18.6203 mW. ``gatesim`` ran
 the chip testbench's nine runs on both netlists (18 of 18 items) and does
 not run the extra bench. Both survivors left are traced in
 ``doc/verification.rst``.
