@@ -333,14 +333,15 @@ The chip testbench remains the array's own bench.
 Sign-off's ``bench`` check of the array runs the chip testbench, and this
 one runs only inside the array's ``coverage`` and ``mutants``, which CI
 runs. ``scripts/array_tb.sh`` runs the same four runs, which it reads from
-``signoff/corr_array.toml``, on the RTL or on a netlist. It models the kit's clock gate cell
-from its Liberty statetable (``tests/cases/clock_gate_cell.sv``); it failed
-as it should on a copy of the RTL in which ``snapshot_hit`` is never reset
-(``snapshot`` run, ``outputs_during_reset``). Wall times are from that
-script with Verilator's default optimization on this machine, on
-25 December, beside a flow run. Every run prints the
-latency from the edge that takes in a dump's last word: ``dump_loaded`` 3,
-``readout_start`` 6 and ``snapshot_hit`` 3 cycles, the same in every run.
+``signoff/corr_array.toml``, on the RTL or on a netlist. It models the
+kit's clock gate cell from its Liberty statetable
+(``tests/cases/clock_gate_cell.sv``). It failed as it should on a copy of
+the RTL in which ``snapshot_hit`` is never reset (``snapshot`` run,
+``outputs_during_reset``). Wall times are from that script with
+Verilator's default optimization on this machine, on 25 December, beside a
+flow run. Every run prints the latency from the edge that takes in a
+dump's last word: ``dump_loaded`` 3, ``readout_start`` 6 and
+``snapshot_hit`` 3 cycles, the same in every run.
 
 .. list-table::
    :header-rows: 1

@@ -68,15 +68,16 @@ On a copy of the RTL in which ``snapshot_hit`` is never reset it failed
 the ``snapshot`` run at ``outputs_during_reset``, as the fault table of
 ``doc/verification.rst`` has it. A fresh clone of 01444b1 passed CI in
 579 s at low priority beside the same rebuild, the array testbench taking
-85 s of it on three threads. With ``--netlist``, added after 01444b1, the
-script runs the same bench
-on a netlist of the array at zero delay, with the other cells modelled from
-the kit's typical Liberty; on the synthesized netlist of this session's
-rebuild all four runs passed, and on the routed netlist of run 11, which
-the rebuild gave again byte for byte (``6_final.odb`` md5 bbee2d54), all
-four passed with latencies ``dump_loaded`` 3, ``readout_start`` 6 and
-``snapshot_hit`` 3 cycles and the flag counts of the RTL runs (0.6, 2.8,
-0.2 and 0.1 s).
+85 s of it on three threads.
+
+With ``--netlist``, added after 01444b1, the script runs the same bench on
+a netlist of the array at zero delay, with the other cells modelled from
+the kit's typical Liberty. All four runs passed on the synthesized netlist
+of the rebuild of 25 December, and on the routed netlist of run 11, which
+that rebuild gave again byte for byte (``6_final.odb`` md5 bbee2d54). The
+routed netlist gave the latencies ``dump_loaded`` 3, ``readout_start`` 6
+and ``snapshot_hit`` 3 cycles and the flag counts of the RTL runs, in
+0.6, 2.8, 0.2 and 0.1 s.
 
 CI is meant to run sign-off's coverage as well as its bench and mutants,
 and it ran neither level's coverage nor the array's mutants. Measured on
