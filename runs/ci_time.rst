@@ -115,6 +115,11 @@ coverage     145 s                        360 s
 mutants      506 s                        536 s
 ============ ============================ ============================
 
+A fresh clone of commit fffbe54, with the same checks and nothing else
+running on the machine, passed in 481 s. The top's bench, coverage and
+mutants ended after 119, 106 and 355 s of sign-off's own time, and the
+array's after 244, 254 and 355 s.
+
 =========================================== ========== ==========
 fresh clone, this machine                   e85cd00    1298d3f
 =========================================== ========== ==========

@@ -47,7 +47,8 @@ runs (`runs/ci_time.rst`). CI on the landings of commits abcefa5,
 here. Those commits changed only documents, so the spread is the host's.
 The landing of 5768a0a reported 691 s. With coverage at both levels and
 the array's mutants added to CI, a fresh clone of ac42615 passed in 734 s
-on a new machine, at low priority beside a rebuild of both levels.
+on a new machine, at low priority beside a rebuild of both levels, and one
+of fffbe54 in 481 s with nothing beside it.
 
 ## Targets
 
