@@ -322,7 +322,10 @@ hold +0.211 ns; fast setup +1.258 ns, hold +0.050 ns), the array's views
 by corner, signal layers of both levels, 38 signal nets over the SRAMs and
 16 cells on the receiver pad paths. The committed flat timing, clock
 arrival and bus latency reports were rewritten with equal content and
-new dates.
+new dates. Afterwards ``make check-views`` built the hand-off views of both
+levels and found each level's Liberty views holding their own corner's
+delays (477 s), and ``make bond`` wrote ``doc/pads.rst`` and
+``doc/bond_diagram.png`` again without a changed byte.
 
 Later checks of run 22
 ----------------------
