@@ -16,10 +16,9 @@ sends both to the instrument computer. It is built in IHP SG13G2 at
 its GDS included, last run in full at commit 263e615 on a rebuild from an
 empty cache. The routed top (run 22), in the sign-off of release 1.1 and
 again in that rebuild, passes every check but one, and every own check of
-the routed chip. The open item is
-sign-off's `routing` check, which counts the 48 signal ports as signal
-wiring above TopMetal1, because their pins are the kit's bond pads on
-TopMetal2. That is a fault of the check, listed as a 'tool:' row in
+the routed chip. The open item is sign-off's `routing` check, which counts
+the 48 signal ports as signal wiring above TopMetal1, because their pins
+are the kit's bond pads on TopMetal2. That is a fault of the check, listed as a 'tool:' row in
 `signoff/pending`. `scripts/signal_layers.py` stands in for it and finds
 no routed signal wire above TopMetal1. Only SIGNOFF PASS is signed off, so
 the chip is not signed off while that row stands.
@@ -34,21 +33,14 @@ Releases (`runs/release.rst`):
 | rebuild | d634728 | `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: databases byte-identical to run 22, GDS equal in content, the same timing, power, size and bench figures as 1.1, and the same verdicts except `lock`, which had nothing to compare in the clone's folder (5 h 27 min) |
 | rebuild | 263e615 | `make signoff SIGNOFF_FLAGS=--record` on a second new machine from an empty cache folder: databases byte-identical to run 22, `corr_array` SIGNOFF PASS, the top open on `routing` alone, every own check passing, `runs/signoff.csv` rewritten (2 h 46 min) |
 
-CI runs `make check` (`.ci/run`). It runs sign-off's bench, coverage and
-mutants of both levels (the array's coverage and mutants run the array
-testbench as well) beside the flow through placement, early sign-off of both levels, the floorplan
-check, a trace of the scan chains as stitched in the placed levels
-(`scripts/scan_chains.sh`) and the four-state check. A fresh clone with
-an empty HOME passed in 770 s at commit 8cfbbaa on this machine with
-nothing beside it, and in 864 to 1,061 s at earlier commits beside other
-runs (`runs/ci_time.rst`). CI on the landings of commits abcefa5,
-0a9f55a, e4ff1a8, 9b9e827, 2c4a209 and 02e0c2b reported 1,042 s, 873 s,
-824 s, 819 s, 799 s and 952 s on the landing host, whose logs are not kept
-here. Those commits changed only documents, so the spread is the host's.
-The landing of 5768a0a reported 691 s. With coverage at both levels and
-the array's mutants added to CI, a fresh clone of ac42615 passed in 734 s
-on a new machine, at low priority beside a rebuild of both levels, and one
-of fffbe54 in 481 s with nothing beside it.
+CI runs `make check` (`.ci/run`). It runs sign-off's lock, design, bench,
+coverage and mutants of both levels (the array's coverage and mutants run
+the array testbench as well) beside the flow through placement, early
+sign-off of both levels, the floorplan check, a trace of the scan chains
+as stitched in the placed levels (`scripts/scan_chains.sh`) and the
+four-state check. A fresh clone of commit fffbe54 with an empty HOME
+passed in 481 s with nothing else running. Earlier fresh clones and the
+landings' own reports, from 512 to 1,061 s, are in `runs/ci_time.rst`.
 
 ## Targets
 
