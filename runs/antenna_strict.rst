@@ -105,3 +105,12 @@ on this GDS and the routed database was not changed. The two SRAM nets
 are the ones to give a diode beside their SRAM pins if the top is routed
 again, and the array's trunk net the same beside its row registers if the
 array is.
+
+Rebuilt GDS
+-----------
+
+On the GDS of the rebuild of commit 263e615 (md5 87b10fbc, run 22's
+databases byte for byte), ``make antenna-strict`` ran in deep mode on 8
+threads from 12:15 to 13:01 UTC on 25 December (2,772 s) and marked the
+same ten gates at the same coordinates and ratios, 200.3 to 204.4, so it
+passes there too.

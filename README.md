@@ -77,7 +77,7 @@ bench of commit 63d85c8, run by sign-off on run 22's databases.
 | mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20 (63d85c8); array 28 of 30 and 18 of 20 by the chip testbench, 29 and 19 with the array testbench (`runs/array_testbench.rst`); the same in the rebuild of 263e615 | sign-off `mutants` | 63d85c8, 263e615 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
 | GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules pass on the top's GDS with the array as a black box (863 rules, 9 h 4 min) and on the array's own GDS (862 rules) | sign-off `drc`, `lvs`, run 22; `make drc-extra` on release 1.1's GDS, and the array's drc alone on its GDS of release 1.1 (`runs/release.rst`, `runs/gds.rst`) | 62c5b16 |
-| antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 10 gates at cumulative ratios of 200.3 to 204.4, within its allowance of 220 | sign-off `antenna`, run 22; `make antenna-strict` on release 1.1's GDS (`runs/antenna_strict.rst`) | 62c5b16 |
+| antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 10 gates at cumulative ratios of 200.3 to 204.4, within its allowance of 220 | sign-off `antenna`, run 22; `make antenna-strict` on release 1.1's GDS and on the rebuild of 263e615 (`runs/antenna_strict.rst`) | 62c5b16 |
 
 ## Closed and open
 
