@@ -273,8 +273,8 @@ off for the same single reason.
 Rebuild on a second new machine
 -------------------------------
 
-The machine was replaced again before this session, and the cache folder
-was empty. ``make signoff SIGNOFF_FLAGS=--record`` ran with 8 threads on
+The machine was replaced again on 25 December, and the cache folder was
+empty. ``make signoff SIGNOFF_FLAGS=--record`` ran with 8 threads on
 commit 263e615 (the array testbench's ``counts`` run of 130 dumps, which
 changes no flow input) from 08:52 to 11:38 UTC on 25 December, 2 h 46 min
 in all. The later commits of that day change CI targets, a script that
