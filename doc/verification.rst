@@ -473,8 +473,8 @@ Surviving mutants
 
 Sign-off's draw of the top's RTL of this revision catches 26 of 30 mutants
 over all modules and 16 of 20 in control logic, four survivors in each
-draw. The eight survivors below were traced by hand, and no port was found
-at which they show. They stay listed as survivors, not as proved
+draw. The eight survivors below were traced through the RTL, and no port was
+found at which they show. They stay listed as survivors, not as proved
 equivalent.
 
 .. list-table::
@@ -502,9 +502,10 @@ equivalent.
      - A running path always has the run bit loaded as 1 and loads only at
        a boundary, so the term is redundant.
    * - divider ``state`` never reset (``reciprocal_divider``)
-     - The state returns to idle within about 34 cycles, a whole
-       integration passes before the next start, and every division
-       writes all outputs.
+     - Without its reset the state still steps while ``rst_n`` is low.
+       The divider's other registers and its ``start`` input are held at
+       0 then, so the state reaches idle within two ``core_clk`` edges,
+       and ``rst_n`` is low for at least 200 ns (23 edges).
    * - ``start`` stuck at 1 for ``image_half`` (``imaging_unit``)
      - It shows only when a vector completes during an image. An image
        takes 8,192 cycles and vectors are at least 11,049 cycles apart.

@@ -86,4 +86,4 @@ and 92 s for the array at ``-j 3``, and the array's mutants 152 s at
 ``-j 4`` (29 of 30 and 19 of 20, the same survivors 13 and 99). The
 array's coverage runs the array testbench, so ``make check`` now runs
 ``--only lock,design,bench,coverage,mutants`` at both levels, and
-``scripts/array_tb.sh`` is left for runs by hand on the RTL or a netlist.
+``scripts/array_tb.sh`` is kept for single runs on the RTL or a netlist.

@@ -342,7 +342,8 @@ Tries at 01:07 UTC (``build/signoff_routing_s9``, 436 s), at 02:41 UTC
 (``build/signoff_routing_s13``, 405 s), at 04:27 UTC
 (``build/signoff_routing_s14``, 450 s) and at 08:22 UTC on 25 December
 (``build/signoff_routing_s15``, 335 s), all with sign-off 1.6d, gave the
-same finding again, and so did the whole sign-off of the rebuild above::
+same finding again, and so did the whole sign-off of the rebuild above and
+a try on its final database at 13:09 UTC on 25 December (183 s)::
 
   OPEN  routing      5 of 6 items passed, 335 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...

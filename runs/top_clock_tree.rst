@@ -102,9 +102,9 @@ and sg13g2_buf_16 before each data pad      -0.238 ns
 Run 10a, the top on the routed array's views, kept ``u_dl_clock_buffer`` (``set_dont_touch`` ahead of the buffer
 removal) and gave the downlink registers double drive before the tree, which
 left -0.158 ns at the slow corner after its tree. The forwarded clock is
-then delayed by hand, as the data cannot come earlier: a delay cell ahead of
-``u_dl_clock_buffer``, tried on that database with each corner's Liberty
-alone.
+then delayed instead, as the data cannot come earlier. A delay cell was
+placed ahead of ``u_dl_clock_buffer`` and tried on that database with each
+corner's Liberty alone.
 
 =========================================== =========== ===========
 forwarded clock, run 10a tree               setup, slow hold, slow

@@ -27,8 +27,8 @@ foreach register [get_cells -hierarchical {*u_framer/dl_data*_DFF* *u_framer/dl_
 }
 
 # The downlink data reach their pads later than the forwarded clock, through the test mux, the tree
-# and the registers, so the forwarded clock is delayed by hand: a delay cell ahead of its buffer puts
-# the slow corner's setup at +0.38 ns and leaves over 7 ns of hold.
+# and the registers. A delay cell is placed ahead of the forwarded clock's buffer, which puts the slow
+# corner's setup at +0.38 ns and leaves over 7 ns of hold.
 set forward_buffer [$block findInst u_core/u_clock_reset/u_dl_clock_buffer/u_cell]
 set forward_input [$forward_buffer findITerm A]
 set divided_net [$forward_input getNet]
