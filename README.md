@@ -90,7 +90,7 @@ checked against the previous correlator's pinout), a bit-exact reference
 model (`model/`), RTL of both levels, the chip testbench with the reset
 tests, an array testbench (clears in every cycle of a readout), constraints for the func, shift and capture modes, the flow of both
 levels to GDS with pad ring, macro and pad register placement by query,
-power grids, scan chains, the hand-built receiver capture tree, a scripted
+power grids, scan chains, the receiver capture tree built by script, a scripted
 ECO stage on the routed top that repairs on sign-off's own parasitics, seal
 ring and fill, `corr_array` signed off, every figure of the top's sign-off,
 the hand-off views (`make views`) and the bus plan (`doc/bus_plan.rst`).
