@@ -7,8 +7,8 @@ bus from the array's rows to the accumulator SRAMs. Both are registered at
 every station below, and no two stations of a bus face each other across an
 SRAM, so neither bus needs to cross the memories. As routed, both buses use
 Metal5 inside the array and at the top, and the top's segments into the
-array's entry register and into the SRAM read ports also use some TopMetal1
-(tables below). Four nets of the readout unit's logic, one of them a side
+array's entry register and into the SRAM read ports also use some TopMetal1,
+as do two segments inside the input unit, by about 15 um each (tables below). Four nets of the readout unit's logic, one of them a side
 input of a gate on the read-address path, cross accumulator SRAM 0 on
 TopMetal1 (0.21 mm each). They are among 38 signal nets of the top that
 cross an SRAM, with 9.6 mm of TopMetal1 and 1.7 mm of Metal5 in all

@@ -25,8 +25,9 @@ level           module          contents                                        
                                 stations and readout sequencer
 =============== =============== =================================================== ================
 
-``corr_array`` is hardened once and placed as a macro in the top. It has no
-testbench of its own and is tested where it stands by the chip testbench.
+``corr_array`` is hardened once and placed as a macro in the top. It is
+tested where it stands by the chip testbench, and alone by its own
+testbench (``tests/corr_array_tb.sv``).
 
 Data flow and units
 -------------------

@@ -19,8 +19,8 @@ four-state check                   0.5, last
 
 The flow was the long pole, and ran its stages one after another beside
 the bench. The step times were read from the file times of the logs, so
-they are spans and overlap. Their sum, 25.3 minutes, is more than the whole
-run. The top's floorplan and placement took 12.5 minutes, of which the
+they are spans and overlap. The flow's steps alone add up to 25.3 minutes,
+more than the whole run. The top's floorplan and placement took 12.5 minutes, of which the
 placement 11.8 (table below).
 In the top's placement, ``3_4_place_resized`` took 374 s, of which
 ``repair_design`` took 209 s, the project's repair 51 s and the flow's

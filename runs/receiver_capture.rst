@@ -15,7 +15,7 @@ Capture tree
 
 The pad registers are fixed beside their pads before global placement
 (``flow/frieze_corr/pad_registers.tcl``), and the capture tree is built by
-hand before the tree builder runs, with its roots parked off the mux
+the project's script before the tree builder runs, with its roots parked off the mux
 output (``flow/frieze_corr/clock_tree.tcl``)::
 
   [INFO FLW-0934] pad registers: 35 fixed beside their pads

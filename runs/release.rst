@@ -109,7 +109,8 @@ The own checks of the routed chip all pass.
 ``runs/signoff.csv`` keeps the figures recorded at commit c39a10d. Sign-off's
 ``record`` check compares release 1.1's sample latency (4.24 against 4.22)
 and power (82.03 against 82.081 mW) with them and passes, each within its
-tolerance, so the file was not recorded again.
+tolerance, so the file was not recorded again then. The rebuild of commit
+263e615 later rewrote it ("Rebuild on a second new machine").
 
 The coverage build, whose instrumented code orders the simulator's
 processes differently, met a case that no earlier run had drawn. A snapshot

@@ -153,7 +153,12 @@ sessions now read sign-off's own parasitics, one SPEF a corner
 every electrical limit, and missed one shift hold path at the fast corner
 by 0.120 ns. Run 22 closed it with one more delay cell at that chain head.
 Its full sign-off passes every check but the ``routing`` tool row, and its
-rows are sign-off's, drc and lvs included.
+rows are sign-off's, drc and lvs included. The hold column of the final rows
+of runs 19 to 22 is sign-off's worst over all modes and corners. For runs
+21 and 22 that is the shift mode at the fast corner, and their functional
+hold is +0.073 ns and +0.074 ns. The final rows of runs 12 to 18 give the
+functional mode, and the test-mode hold misses of runs 14 (-0.532 ns) and
+18 (-2.49 ns) are in their records.
 
 Release 1.0 (``release.rst``) rebuilt both levels from a clean clone to
 the same databases byte for byte and ran ``make signoff`` with
@@ -177,7 +182,8 @@ and 12), ``top_signoff_first.rst`` (runs 12 and 14), ``top_run18.rst``
 (runs 16 and 18), ``rtl_freeze.rst``, ``scan_shift.rst``,
 ``flat_timing.rst``, ``gds.rst``, ``antenna_strict.rst``,
 ``array_testbench.rst`` (the array's own testbench, sign-off of run 11
-again), ``ci_time.rst`` (time of the checks of every landing).
+again), ``ci_time.rst`` (times of the CI checks in fresh clones and of some
+landings).
 
 The placed pictures are of runs 5 and 7 (``corr_array_placed.png``,
 ``frieze_corr_placed.png``). ``frieze_corr_routed.png`` shows run 22, and

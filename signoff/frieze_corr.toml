@@ -14,7 +14,7 @@ synth = "build/frieze_corr/results/base/1_2_yosys.v"
 odb = "$database"
 gds = "$gds"
 
-# the kit's extra rules take over an hour on this die, so they run on their own (make drc-extra)
+# the kit's extra rules take about nine hours on this die, so they run on their own (make drc-extra)
 [decks]
 extra_rules = false
 
@@ -85,7 +85,7 @@ input_pct = [20.0, 25.0]
 output_pct = [0.0, 40.0]
 
 # the receiver's port registers sit on a short tree of their own beside the pads, well ahead of the
-# main rx_clk tree, so that the pad paths meet the 1.0 ns input hold without delay cells
+# main rx_clk tree, so that the pad paths meet the 1.0 ns input hold with one delay cell on each I bit and none on Q
 [[timing.offset]]
 name = ["u_core/u_input/u_ddr_capture/in_phase[*", "u_core/u_input/u_ddr_capture/quadrature[*",
   "u_core/u_input/u_run_control/fe_ctrl[*"]
