@@ -152,7 +152,8 @@ V2   16 delay cells, and hold met at every corner
 V3   passes in capture mode (setup +10.41 ns at slow and +10.16 ns at fast, hold +0.051 ns at
      fast)
 V4   done in this document set
-R, S covered by the bench runs and flow runs named. The bench runs pass on the RTL (:doc:`verification`) and, through
-     sign-off's gate-level run, on the routed netlist; S3 passes
+R, S covered by the bench runs and flow runs named. The bench runs pass on the RTL
+     (:doc:`verification`) and, through sign-off's gate-level run, on the routed netlist.
+     S3 passes
 ==== ==========================================================================================
 
