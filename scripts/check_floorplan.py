@@ -12,7 +12,8 @@ CALIBRATION_X = (770.0, 1720.0)
 CALIBRATION_Y = ((1360.0, 2080.0), (0.0, 780.0))
 IMAGING_X = (1760.0, 2560.0)
 UTILIZATION_PCT = 50.0
-NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap|antenna)")
+STANDARD_CELL = ("CORE", "CORE_ANTENNACELL")
+NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
@@ -124,7 +125,7 @@ macro_boxes = [inst.getBBox() for insts in macros.values() for inst in insts]
 halo = int(HALO_UM * unit) - 1
 intruders = []
 for inst in block.getInsts():
-    if inst.getMaster().getType() != "CORE":
+    if inst.getMaster().getType() not in STANDARD_CELL:
         continue
     box = inst.getBBox()
     for macro in macro_boxes:
@@ -230,7 +231,7 @@ def cell_area(level):
     level_unit = level.getDbUnitsPerMicron()
     for inst in level.getInsts():
         master = inst.getMaster()
-        if master.getType() != "CORE" or NOT_COUNTED.match(master.getName()):
+        if master.getType() not in STANDARD_CELL or NOT_COUNTED.match(master.getName()):
             continue
         area += master.getWidth() * master.getHeight() / level_unit ** 2
         plain += bool(PLAIN_FLOP.match(master.getName()))
@@ -245,7 +246,7 @@ sram_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / uni
 core_area = core_size[0] * core_size[1]
 flat = 100.0 * (top_area + array_area + sram_area) / core_area
 report("utilization/flat", flat <= UTILIZATION_PCT,
-       f"{flat:.1f}% (cells {top_area / 1e6:.3f} + {array_area / 1e6:.3f} mm2, SRAM {sram_area / 1e6:.3f} mm2, core {core_area / 1e6:.3f} mm2), limit {UTILIZATION_PCT:.0f}%")
+       f"{flat:.2f}% (cells {top_area / 1e6:.3f} + {array_area / 1e6:.3f} mm2, SRAM {sram_area / 1e6:.3f} mm2, core {core_area / 1e6:.3f} mm2), limit {UTILIZATION_PCT:.0f}%")
 report("scan/flops", top_plain == 0 and array_plain == 0,
        f"scan flops {top_scan} + {array_scan}, plain flops {top_plain} + {array_plain}")
 

@@ -1,27 +1,30 @@
 # Last repairs on the routed chip, one session a step (ECO_MODE) at the slow and fast corners:
-# electrical limits first, then hold in each test mode, then setup and hold in the functional mode.
+# shared tie cells first, then electrical limits, hold in each test mode, and setup and hold in the
+# functional mode.
 # Only new and resized cells move, and only their nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-read_sdc constraints/frieze_corr/[expr { $mode == "electrical" ? "func" : $mode }].sdc
+read_sdc constraints/frieze_corr/[expr { $mode in {ties electrical} ? "func" : $mode }].sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 
 # With both corners in one session the divided clock takes the slow latency up to its divider at the
 # fast corner too, so its hold is left to the single-corner pass after the clock tree.
-if { $mode == "func" || $mode == "electrical" } {
+if { $mode in {ties electrical func} } {
   set_false_path -hold -to [get_clocks dl_clk]
   set_false_path -hold -from [get_clocks dl_clk]
 }
 
-# sign-off's parasitics of the routed wires, one SPEF a corner
+# sign-off's parasitics of the routed wires, one SPEF a corner; the tie session times nothing
 set spef_names [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $spef_names $corner].spef
+if { $mode != "ties" } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $spef_names $corner].spef
+  }
 }
 set_propagated_clock [all_clocks]
 
@@ -37,7 +40,9 @@ proc summary { label } {
     utl::info FLW 940 "eco $label, $::env(ECO_MODE) $corner: setup [worst $corner max], hold [worst $corner min]"
   }
 }
-summary before
+if { $mode != "ties" } {
+  summary before
+}
 
 # every cell keeps its place unless the repair below creates or resizes it
 set block [ord::get_db_block]
@@ -62,6 +67,69 @@ proc centre { iterms } {
 }
 proc sta_pins { iterms } {
   return [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+}
+
+set touched [dict create]
+
+if { $mode == "ties" } {
+  # The floorplan's tie repair leaves one tie cell on every constant SRAM pin, 2,388 cells in all.
+  # Neighbouring pins of one SRAM that take the same value share one tie cell, up to the SDC's
+  # fanout limit of 8 and within 40 um, which frees the cells' area and changes no logic.
+  set ties [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $master ni {sg13g2_tielo sg13g2_tiehi} } {
+      continue
+    }
+    set output [$inst findITerm [expr { $master == "sg13g2_tielo" ? "L_LO" : "L_HI" }]]
+    set net [$output getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+    if { [llength $loads] != 1 || ![string match RM_IHPSG13_* [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      continue
+    }
+    set load [lindex $loads 0]
+    set box [$load getBBox]
+    dict lappend ties "[[$load getInst] getName] $master" \
+      [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $inst $net $load]
+  }
+  set pins 0
+  set removed 0
+  set shared 0
+  dict for {key entries} $ties {
+    incr pins [llength $entries]
+    set groups {}
+    foreach entry [lsort -real -index 1 [lsort -real -index 0 $entries]] {
+      lassign $entry x y
+      if { [llength $groups] == 0 || [llength [lindex $groups end]] == 8
+        || abs($x - $first_x) + abs($y - $first_y) > 40 } {
+        lappend groups {}
+        set first_x $x
+        set first_y $y
+      }
+      lset groups end [concat [lindex $groups end] [list $entry]]
+    }
+    foreach group $groups {
+      if { [llength $group] < 2 } {
+        continue
+      }
+      set keeper [lindex $group [expr { [llength $group] / 2 }]]
+      set kept_net [lindex $keeper 3]
+      foreach entry $group {
+        if { $entry == $keeper } {
+          continue
+        }
+        lassign $entry x y tie net load
+        $load disconnect
+        $load connect $kept_net
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      dict set touched [$kept_net getName] $kept_net
+      incr shared
+    }
+  }
+  utl::info FLW 946 "eco ties: $pins constant SRAM pins, $shared tie cells now shared, $removed removed"
 }
 
 if { $mode == "electrical" } {
@@ -152,7 +220,7 @@ if { $mode == "electrical" } {
 if { $mode == "func" } {
   repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_buffer_removal
 }
-if { $mode != "electrical" } {
+if { $mode in {shift capture func} } {
   repair_timing -hold -hold_margin 0.05
 }
 
@@ -195,7 +263,6 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # nets of every new, resized or moved cell lose their wires and are routed again
-set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -227,7 +294,10 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$route_args
-if { [repair_antennas] } {
+
+# The router's repairs can move wires of nets that this session did not touch, and a net so moved
+# can need a diode of its own, so diodes are placed and routed again until none is needed.
+for { set pass 0 } { $pass < 3 && [repair_antennas] } { incr pass } {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${mode}_antennas.log
