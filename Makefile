@@ -147,16 +147,19 @@ build/%/routed.odb: build/%/stamps/route.sum build/%/grt.odb
 # the top's ECO on the routed chip: shared tie cells, electrical limits, hold in each test mode, then the
 # functional mode.
 # Each session reads the parasitics that sign-off extracts from the database as it stands, one SPEF a
-# corner, so that the repairs see the slews and slacks that sign-off will judge.
+# corner, so that the repairs see the slews and slacks that sign-off will judge. The electrical
+# session runs twice, because the nets of the buffers that it adds are routed after its own reading.
 ECO_PARASITICS = build/frieze_corr/eco_parasitics
 build/frieze_corr/eco.odb: build/frieze_corr/stamps/eco.sum build/frieze_corr/routed.odb
 	cp build/frieze_corr/routed.odb $(FRIEZE_CORR_RESULTS)/5_route.odb
-	for mode in ties electrical shift capture func; do \
+	step=0; \
+	for mode in ties electrical electrical shift capture func; do \
+	  step=$$((step + 1)); \
 	  rm -f $(FRIEZE_CORR_RESULTS)/5_4_eco.odb; \
 	  [ $$mode = ties ] || signoff run signoff/frieze_corr.toml --only parasitics \
 	    -D database=$(FRIEZE_CORR_RESULTS)/5_route.odb -j 3 --out $(ECO_PARASITICS) || exit 1; \
-	  $(call orfs,frieze_corr) run RUN_SCRIPT=$(CURDIR)/flow/frieze_corr/eco.tcl ECO_MODE=$$mode \
-	    ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics RUN_LOG_NAME_STEM=5_4_eco_$$mode || exit 1; \
+	  $(call orfs,frieze_corr) run RUN_SCRIPT=$(CURDIR)/flow/frieze_corr/eco.tcl ECO_MODE=$$mode ECO_STEP=$$step \
+	    ECO_PARASITICS=$(CURDIR)/$(ECO_PARASITICS)/parasitics RUN_LOG_NAME_STEM=5_4_eco_$${step}_$$mode || exit 1; \
 	  mv $(FRIEZE_CORR_RESULTS)/5_4_eco.odb $(FRIEZE_CORR_RESULTS)/5_route.odb || exit 1; \
 	done
 	cp $(FRIEZE_CORR_RESULTS)/5_route.odb $@

@@ -469,14 +469,18 @@ and the die is 3,380 um by 2,800 um.
 
 At RTL freeze the routed chip of the frozen RTL (run 18) measured 0.652
 mm2 of cells in the top and 0.507 mm2 in the array (scan, clock trees and
-repair included, no filler) beside 1.601 mm2 of SRAM: 2.760 mm2, or 50.01%
+repair included, no filler or antenna diode) beside 1.601 mm2 of SRAM: 2.760 mm2, or 50.01%
 of the 5.519 mm2 core (2,659.68 um by 2,075.22 um of rows, in a 3,380 um by
 2,800 um die). 50% needs 5.520 mm2, a core 2,660.0 um wide. The outline
 stands, and the 0.01 point over was taken back in the flow. The 40% slew
 margin that only the SRAM pins need had buffered every net (5,656 buffers,
 ``runs/rtl_freeze.rst``). With a 20% margin, and the few SRAM pins still
-over their limit repaired in the ECO stage, the final routed chip (run 22)
-reads 50.0% (``runs/eco_parasitics.rst``).
+over their limit repaired in the ECO stage, run 22 read 49.97%
+(``runs/eco_parasitics.rst``). The router's antenna diodes are standard
+cells too, and with them run 22 read 50.003%. The ECO's first session
+then let neighbouring constant SRAM pins share their tie cells, which
+freed 1,994 of them, and the final routed chip (run 23) reads 49.75%
+(``runs/eco_ties.rst``).
 
 Core coordinates, x east and y north:
 

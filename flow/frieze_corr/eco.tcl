@@ -1,11 +1,12 @@
 # Last repairs on the routed chip, one session a step (ECO_MODE) at the slow and fast corners:
-# shared tie cells first, then electrical limits, hold in each test mode, and setup and hold in the
-# functional mode.
+# shared tie cells first, then electrical limits (twice, ECO_STEP numbers the sessions), hold in each
+# test mode, and setup and hold in the functional mode.
 # Only new and resized cells move, and only their nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 set mode $::env(ECO_MODE)
+set session $::env(ECO_STEP)_$mode
 set ::clock_tree_built 1
 read_sdc constraints/frieze_corr/[expr { $mode in {ties electrical} ? "func" : $mode }].sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -154,7 +155,7 @@ if { $mode == "electrical" } {
   dict for {name iterms} $slow_clocks {
     incr count
     insert_buffer -net [get_nets $name] -load_pins [sta_pins $iterms] -location [centre $iterms] \
-      -buffer_cell sg13g2_buf_8 -buffer_name eco_clock_$count -net_name eco_clock_${count}_net
+      -buffer_cell sg13g2_buf_8 -buffer_name eco_clock_${session}_$count -net_name eco_clock_${session}_${count}_net
     incr far_pins [llength $iterms]
   }
   utl::info FLW 943 "eco electrical: $far_pins clock pins buffered beside them"
@@ -193,7 +194,7 @@ if { $mode == "electrical" } {
     foreach group $groups {
       incr count
       insert_buffer -net [get_nets $name] -load_pins [sta_pins $group] -location [centre $group] \
-        -buffer_cell sg13g2_buf_8 -buffer_name eco_sram_$count -net_name eco_sram_${count}_net
+        -buffer_cell sg13g2_buf_8 -buffer_name eco_sram_${session}_$count -net_name eco_sram_${session}_${count}_net
     }
     set output [[$block findNet $name] getFirstOutput]
     if { $output == "NULL" } {
@@ -289,7 +290,7 @@ dict for {name net} $touched {
 utl::info FLW 941 "eco $mode: $changed cells new, resized or moved, [dict size $touched] nets to route"
 global_route -end_incremental -allow_congestion
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${session}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
@@ -300,10 +301,10 @@ detailed_route {*}$route_args
 for { set pass 0 } { $pass < 3 && [repair_antennas] } { incr pass } {
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${mode}_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${session}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
-set summary_stage eco_$mode
+set summary_stage eco_$session
 set summary_parasitics -global_routing
 source [file join [file dirname [info script]] .. common placed.tcl]
 
