@@ -135,21 +135,22 @@ V4   The chain lengths, the sample latency and the bus plan   low      Updated f
 Results
 -------
 
-The rows were checked on routed run 22, by its full sign-off (drc and lvs
-included) and the project's own checks of the routed chip.
+The rows were checked on routed run 22 and again on run 24 (release 1.2),
+each by its full sign-off (drc and lvs included) and the project's own
+checks of the routed chip.
 
 ==== ==========================================================================================
-id   result on run 22
+id   result on run 24
 ==== ==========================================================================================
 L1   passes at the pads, with 16 delay cells on the pad paths against 363, and every mode's
      setup and hold met there
-L2   50.0% flat utilization, with every SRAM pin within its slew limit
-     (``runs/eco_parasitics.rst``)
+L2   49.75% flat utilization with the antenna diodes counted (run 22: 50.003%), with every
+     SRAM pin within its slew limit (``runs/eco_parasitics.rst``, ``runs/eco_ties.rst``)
 L3   answered in :doc:`plan`, "Counter width"
 L4   passes (``scripts/four_state.sh``)
 V1   passes (sign-off ``clocks``)
 V2   16 delay cells, and hold met at every corner
-V3   passes in capture mode (setup +10.41 ns at slow and +10.16 ns at fast, hold +0.051 ns at
+V3   passes in capture mode (setup +10.41 ns at slow and +10.16 ns at fast, hold +0.050 ns at
      fast)
 V4   done in this document set
 R, S covered by the bench runs and flow runs named. The bench runs pass on the RTL

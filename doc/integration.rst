@@ -153,9 +153,11 @@ Integration must know the following about the delivered block.
 * The top's Liberty view leaves out the downlink, as noted above.
 * The kit's extra DRC rules, which a release of this size leaves out, are
   not part of the sign-off run. Run on their own (``make drc-extra``) on
-  release 1.1's GDS, they passed with no counted marker in about nine hours,
-  with the array as a black box. On the array's own GDS of release 1.1 they
-  passed in the array's drc alone (862 rules).
+  release 1.1's GDS (run 22), they passed with no counted marker in about
+  nine hours, with the array as a black box. On the array's own GDS of
+  release 1.1 they passed in the array's drc alone (862 rules). They have
+  not been run on the top's GDS of release 1.2 (run 24), whose ECO changed
+  cells and wires beside the SRAM pins, and should be run before tape-out.
 * The kit's antenna deck, made stricter so that a diode counts only from
   the layer that joins it (``make antenna-strict``), finds ten gates on the
   top's GDS at cumulative ratios of 200.3 to 204.4 against 200, within the

@@ -552,7 +552,7 @@ four scan chains shift one bit per ``core_clk`` cycle from ``scan_in`` to
 ``scan_out``. In operation both are held at 0.
 
 The chains are 2,373 to 2,375 cycles long, as ``scripts/scan_shift.sh``
-traces them in the routed netlists of run 22. The downlink outputs (``dl_data``,
+traces them in the routed netlists of runs 22 and 24. The downlink outputs (``dl_data``,
 ``dl_valid``) are launched on the falling edge of ``core_clk`` in the test
 modes and carry no scan data, so a test program strobes them only in
 functional tests. Every other output must be valid for the tester's strobe

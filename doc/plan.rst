@@ -479,7 +479,7 @@ over their limit repaired in the ECO stage, run 22 read 49.97%
 (``runs/eco_parasitics.rst``). The router's antenna diodes are standard
 cells too, and with them run 22 read 50.003%. The ECO's first session
 then let neighbouring constant SRAM pins share their tie cells, which
-freed 1,994 of them, and the final routed chip (run 23) reads 49.75%
+freed 1,994 of them, and the final routed chip (run 24) reads 49.75%
 (``runs/eco_ties.rst``).
 
 Core coordinates, x east and y north:
@@ -510,14 +510,13 @@ comes out narrower than planned.
 
 Utilization is held to 50% as a flat figure: standard cells of both levels
 (no fill, decap or tap) plus SRAMs, over the top's core area. ``signoff`` at
-the top counts ``corr_array`` at its outline and reports 56.0% on run 22,
-6 points more. The README gives both figures.
+the top counts ``corr_array`` at its outline and reports 55.8% on run 24,
+6 points more (antenna diodes counted in both). The README gives both figures.
 
 No two stations of a long bus face each other across an SRAM, so neither
-bus needs to cross the memories. As routed in run 22, both buses use Metal5
-inside the array and at the top, and some TopMetal1 at the top. Four nets
-of the readout unit's logic and 34 other signal nets of the top cross an
-SRAM on TopMetal1 or Metal5, which the requirements allow (:doc:`bus_plan`). Signals use
+bus needs to cross the memories. As routed in run 24, both buses use Metal5
+inside the array and at the top, and some TopMetal1 at the top. 46 signal nets of the top, twelve of them over accumulator SRAM 0,
+cross an SRAM on TopMetal1 or Metal5, which the requirements allow (:doc:`bus_plan`). Signals use
 Metal1 to TopMetal1 and TopMetal2 carries power only. ``corr_array`` routes
 its signals on Metal1 to Metal5 and ends its grid on TopMetal1, so the top's
 TopMetal2 straps cross and join it. The SRAMs' Metal4 supply pins are

@@ -3,13 +3,17 @@ Flat timing of the routed chip
 
 The routed chip of run 22 was timed as one design in OpenSTA 3.1.0, from
 the top's final database after the ECO (md5 c8261033) and the array's
-(md5 bbee2d54), the block of run 11 on which the top was built. The
-committed reports were written by ``make signoff`` in release 1.1
-(``release.rst``), whose databases are byte-identical to run 22's. Their
-headers give the inputs::
+(md5 bbee2d54), the block of run 11 on which the top was built. Run 22's
+reports were written by ``make signoff`` in release 1.1 (``release.rst``),
+whose databases are byte-identical to run 22's. Their headers gave the
+inputs::
 
   top: build/frieze_corr/results/base/6_final.odb and .v of 2026-12-24 00:16 UTC (odb md5 c8261033), copied to build/flat_timing/top
   array (u_core/u_array): build/corr_array/results/base/6_final.odb and .v of 2026-12-23 22:06 UTC (odb md5 bbee2d54), copied to build/flat_timing/block
+
+The committed reports are now run 24's, written by ``make signoff`` in
+release 1.2 from the top's database of md5 b21c22b3 and the same array.
+The sections below describe run 22, and the last one compares run 24.
 
 The top's final netlist and the array's final netlist are linked together,
 so the array is timed from its own netlist and not from its Liberty view.
@@ -268,3 +272,28 @@ Later runs fixed both. The imaging path was split by the coefficient stage
 (``imaging_pipeline.rst``), and the hold of the downlink registers is
 described in ``top_clock_tree.rst``. The final result is run 22
 (``eco_parasitics.rst``), whose figures are given above.
+
+Run 24
+------
+
+Run 24 keeps run 22's route and adds the ECO's tie session and a second
+electrical session (``eco_ties.rst``). Its flat timing, from the committed
+reports:
+
+=============================== =============== ===============
+worst slack, ns                 run 22          run 24
+=============================== =============== ===============
+setup, slow                     +0.552          +0.553
+hold, slow                      +0.211          +0.211
+``core_clk`` group, slow        +0.552 / +0.237 +0.553 / +0.237
+``dl_clk`` group, slow          +1.041 / +0.557 +1.037 / +0.557
+asynchronous group, slow        +1.898 / +0.720 +1.907 / +0.589
+setup, fast                     +1.258          +1.247
+hold, fast                      +0.050          +0.048
+=============================== =============== ===============
+
+The group rows give setup and then hold.
+
+The tightest setup path at the slow corner is the same G-matrix read
+address, and ``make signoff`` found every check of flat timing, clock
+arrivals and bus latencies within its limits.

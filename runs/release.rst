@@ -356,3 +356,49 @@ chains of 2,373 to 2,375 cycles, four-state reset, floorplan and flat
 utilization, flat timing, the array's views by corner, signal layers of
 both levels, 38 signal nets over the SRAMs (``runs/wires_over_srams.rpt``)
 and 16 cells on the receiver pad paths.
+
+Release 1.2
+-----------
+
+Release 1.2 is ``make signoff SIGNOFF_FLAGS=--release`` on commit 3ae3fc5,
+which carries run 24: run 22's RTL and route with the ECO's tie session and
+a second electrical session (``eco_ties.rst``). Its clean clone took its
+build folder from the clone that had built run 23 from nothing earlier the
+same day (commit 7c81ba9, moved to 19c6e9b during the top's global route).
+The stages are fingerprinted by content, so the array and the top up to
+the route were taken as built, and ``make signoff`` ran the ECO, the final
+stage, the top's GDS, sign-off at both levels and the own checks, from
+16:07 to 18:03 UTC. The array's databases are run 11's again (final md5
+bbee2d54). The top's are new: after the ECO and final md5 b21c22b3, GDS
+md5 e4b431d7.
+
+``corr_array``::
+
+  SIGNOFF PASS corr_array: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+
+``frieze_corr``::
+
+  FAIL  routing      5 of 6 items passed, 758 s
+          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... cell_area_um2=6.3687e+05 wire_length_um=2.3573e+06 power_mw=82.013 period_ns=8.68 setup_slack_ns=0.3042 hold_slack_ns=0.050315 ...
+  SIGNOFF FAIL frieze_corr (not signed off): 29 passed; failed: routing; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` had nothing to compare in the clone's folder, as in the rebuild
+of commit d634728. The ``record`` check compared the figures with those
+recorded on run 23's database at commit 3ae3fc5. The own checks passed:
+scan shift through chains of 2,373 to 2,375 cycles, four-state reset,
+floorplan and flat utilization (49.75%), flat timing with clock arrivals
+and bus latencies, the array's views by corner, signal layers of both
+levels, and 16 cells on the receiver pad paths. ``make`` exits with an
+error because the top's sign-off fails on the ``routing`` item alone, so
+the release is not signed off.
+
+Not run on run 24: the kit's extra DRC rules (``make drc-extra``, about
+nine hours), which passed on release 1.1's GDS of run 22. The ECO changed
+cells and wires beside the SRAM pins, so that result does not carry over
+to run 24's GDS.
+
+Run 23, the same flow with one electrical session, was signed off the same
+way at commit 19c6e9b and failed ``electrical`` on two SRAM pins as well as
+``routing`` and ``record`` (``eco_ties.rst``).

@@ -60,6 +60,8 @@ run level       RTL       stage     WNS ns  TNS ns     hold ns  DRC   overflow  
 20  frieze_corr 52b4397   final     -0.355  -0.459     +0.035   0     0                              0.649 mm2, flat 49.9%
 21  frieze_corr 52b4397   final     +0.410  0          -0.120   0     0                              0.651 mm2, flat 50.0%
 22  frieze_corr 52b4397   final     +0.410  0          +0.051   0     0                              0.651 mm2, flat 50.0%
+23  frieze_corr 52b4397   final     +0.307  0          +0.057   0     0                              0.637 mm2, flat 49.75%
+24  frieze_corr 52b4397   final     +0.304  0          +0.050   0     0                              0.637 mm2, flat 49.75%
 === =========== ========= ========= ======= ========== ======== ===== ============================== ======================
 
 "working" is the RTL of the working tree after 9bb01f0, with the array and
@@ -160,6 +162,16 @@ hold is +0.073 ns and +0.074 ns. The final rows of runs 12 to 18 give the
 functional mode, and the test-mode hold misses of runs 14 (-0.532 ns) and
 18 (-2.49 ns) are in their records.
 
+Runs 23 and 24 keep run 22's route and add an ECO session ahead of the
+others, in which neighbouring constant SRAM pins share their tie cells
+(``eco_ties.rst``). The flat utilization now counts the router's antenna
+diodes as the plan does. With them run 22 reads 50.003%, and the figures
+of the earlier rows leave them out. Run 23 freed 1,994 tie cells and reads
+49.75%, but a repair buffer's net that its electrical session routed took
+bit 27 of the G-matrix write data to 1.059 ns of slew at SRAMs 4 and 5,
+against 0.595 ns. Run 24 runs the electrical session twice, and its
+sign-off (release 1.2) passes every check but the ``routing`` tool row.
+
 Release 1.0 (``release.rst``) rebuilt both levels from a clean clone to
 the same databases byte for byte and ran ``make signoff`` with
 ``--release`` on commit c39a10d: the array passes, and the top fails only
@@ -173,7 +185,8 @@ on its GDS in ``make drc-extra``. On a second new machine,
 22's databases once more and gave the same verdicts (``release.rst``,
 "Rebuild on a second new machine").
 
-Records: ``release.rst`` (releases 1.0 and 1.1, extra DRC rules),
+Records: ``release.rst`` (releases 1.0 to 1.2, extra DRC rules),
+``eco_ties.rst`` (runs 23 and 24),
 ``eco_parasitics.rst`` (runs 21 and 22), ``receiver_capture.rst`` (runs 19
 and 20), ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``
 (run 5), ``floorplan_check.rst`` (run 7), ``array_route.rst`` (run 8),
@@ -186,5 +199,5 @@ again), ``ci_time.rst`` (times of the CI checks in fresh clones and of some
 landings).
 
 The placed pictures are of runs 5 and 7 (``corr_array_placed.png``,
-``frieze_corr_placed.png``). ``frieze_corr_routed.png`` shows run 22, and
+``frieze_corr_placed.png``). ``frieze_corr_routed.png`` shows run 24, and
 ``corr_array_routed.png`` shows the array of run 11.

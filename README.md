@@ -13,9 +13,8 @@ sends both to the instrument computer. It is built in IHP SG13G2 at
 
 **Status: not signed off.** `corr_array` is signed off: its routed block
 (run 11, rebuilt byte for byte since) gives SIGNOFF PASS, drc and lvs on
-its GDS included, last run in full at commit 263e615 on a rebuild from an
-empty cache. The routed top (run 22), in the sign-off of release 1.1 and
-again in that rebuild, passes every check but one, and every own check of
+its GDS included, last in release 1.2. The routed top (run 24), in the
+sign-off of release 1.2, passes every check but one, and every own check of
 the routed chip. The open item is sign-off's `routing` check, which counts
 the 48 signal ports as signal wiring above TopMetal1, because their pins
 are the kit's bond pads on TopMetal2. That is a fault of the check, listed as a 'tool:' row in
@@ -32,6 +31,8 @@ Releases (`runs/release.rst`):
 | after 1.1 | 63d85c8 | sign-off's drc with the kit's extra rules, which a release of this die leaves out, passes on release 1.1's GDS (`make drc-extra`, 9 h), where the array is a black box, and on the array's own GDS of release 1.1 (862 rules, 27 min) |
 | rebuild | d634728 | `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: databases byte-identical to run 22, GDS equal in content, the same timing, power, size and bench figures as 1.1, and the same verdicts except `lock`, which had nothing to compare in the clone's folder (5 h 27 min) |
 | rebuild | 263e615 | `make signoff SIGNOFF_FLAGS=--record` on a second new machine from an empty cache folder: databases byte-identical to run 22, `corr_array` SIGNOFF PASS, the top open on `routing` alone, every own check passing, `runs/signoff.csv` rewritten (2 h 46 min) |
+| (run 23) | 19c6e9b | the ECO's new tie session, built from nothing in a clean clone with `--release`: sign-off failed `electrical` on two SRAM pins besides `routing` and `record` (`runs/eco_ties.rst`) |
+| 1.2 | 3ae3fc5 | run 24 (a second electrical session): `corr_array` SIGNOFF PASS; for the top every check but `routing`, every own check passing, flat utilization 49.75% with the antenna diodes counted; the ECO, final stage, top GDS and sign-offs ran in a clean clone on run 23's build folder (1 h 56 min) |
 
 CI runs `make check` (`.ci/run`). It runs sign-off's lock, design, bench,
 coverage and mutants of both levels (the array's coverage and mutants run
@@ -47,37 +48,39 @@ out of CI and up to 1,455 s before, are in `runs/ci_time.rst`.
 
 Slow corner (1.08 V, 125 C, 5% OCV, sign-off's extraction at 1.12 times
 the rules' capacitance) unless named otherwise. "Sign-off" is a
-`signoff run` on the named run's database. Run 22 is the RTL of commit
-52b4397 with the flow of commit 62c5b16 (`runs/eco_parasitics.rst`); its
-sign-off ran the bench of that commit. The bench figures are from the
-bench of commit 63d85c8, run by sign-off on run 22's databases.
+`signoff run` on the named run's database. Run 24 is the RTL of commit
+52b4397 with the flow of commit 581931e (`runs/eco_ties.rst`), and its
+sign-off is that of release 1.2 (commit 3ae3fc5). Run 22, the route that
+run 24's ECO starts from, has the flow of commit 62c5b16. The bench figures
+are from the chip bench of commit 63d85c8, unchanged since, run by sign-off
+on the databases of runs 22 and 24.
 
 | target | specification | measured | where | commit |
 |---|---|---|---|---|
 | core clock, corr_array | 8.68 ns, setup uncertainty 250 ps | +1.922 ns setup, +0.077 ns hold (fast); SIGNOFF PASS | run 11, `runs/signoff.csv` | ce27e0e |
-| core clock, chip (functional mode) | 8.68 ns; hold at slow and fast | setup +0.410 ns (`read_select[2]` to a G-matrix address); hold +0.074 ns (fast) | run 22, sign-off of release 1.1 | 62c5b16 |
-| flat timing across both levels | slow and fast | slow setup +0.552 ns, hold +0.211; fast setup +1.258, hold +0.050 (the flow's nominal extraction) | `runs/flat_timing_slow.rpt`, `runs/flat_timing_fast.rpt`, run 22 | 62c5b16 |
-| test modes (shift, capture) | 40 ns; shift ports at 40%, capture ports by the test protocol | shift setup +3.03 ns, capture +10.41 ns (+10.16 at fast); hold +0.051 ns (fast, both modes) | run 22, sign-off | 62c5b16 |
-| port budgets and skew | rx 1.0/5.5 ns, uplink 1.5/15 ns, downlink 7/1 ns into 10 pF, fe_ctrl 13 ns | met in every mode; port skew at most 0.944 ns (shift, against 1.2); the 35 receiver port registers are listed as clocked apart for pin timing | run 22, sign-off `sdc`, `clocks` | 62c5b16 |
-| receiver pad paths | one hold delay cell on each I bit, none on Q (plan, "Receiver capture clocking") | 16 delay cells, one on each I bit for the pad's slow fall arc (run 18: 363) | `scripts/pad_path_cells.tcl`, run 22 | 62c5b16 |
-| clock slew | 150 ps at typical | 134 ps | run 22, sign-off `clocks` | 62c5b16 |
-| electrical | Liberty's and the SDC's limits | pass at every corner and mode | run 22, sign-off `electrical` | 62c5b16 |
-| sample latency | at most 5 rx cycles, equal for all elements | 4.24 rx cycles (snapshot run), 4.00 to 4.33 over all 78 snapshots, RTL and routed netlist | bench `test=snapshot`, sign-off gatesim, run 22 | 63d85c8 |
-| readout latency | at most 8 core cycles | 7, RTL and routed netlist | bench `test=workload`, sign-off gatesim, run 22 | 63d85c8 |
+| core clock, chip (functional mode) | 8.68 ns; hold at slow and fast | setup +0.304 ns (`accumulating_bank` to the readout unit's `write_data[27]`); hold +0.080 ns (fast) | run 24, sign-off of release 1.2 | 581931e |
+| flat timing across both levels | slow and fast | slow setup +0.553 ns, hold +0.211; fast setup +1.247, hold +0.048 (the flow's nominal extraction) | `runs/flat_timing_slow.rpt`, `runs/flat_timing_fast.rpt`, run 24 | 581931e |
+| test modes (shift, capture) | 40 ns; shift ports at 40%, capture ports by the test protocol | shift setup +3.01 ns, capture +10.41 ns (+10.16 at fast); hold +0.050 ns (fast, both modes) | run 24, sign-off | 581931e |
+| port budgets and skew | rx 1.0/5.5 ns, uplink 1.5/15 ns, downlink 7/1 ns into 10 pF, fe_ctrl 13 ns | met in every mode; port skew at most 0.946 ns (shift, against 1.2); the 35 receiver port registers are listed as clocked apart for pin timing | run 24, sign-off `sdc`, `clocks` | 581931e |
+| receiver pad paths | one hold delay cell on each I bit, none on Q (plan, "Receiver capture clocking") | 16 delay cells, one on each I bit for the pad's slow fall arc (run 18: 363) | `scripts/pad_path_cells.tcl`, run 24 | 581931e |
+| clock slew | 150 ps at typical | 134 ps | run 24, sign-off `clocks` | 581931e |
+| electrical | Liberty's and the SDC's limits | pass at every corner and mode (run 23: two SRAM pins over, `runs/eco_ties.rst`) | run 24, sign-off `electrical` | 581931e |
+| sample latency | at most 5 rx cycles, equal for all elements | 4.24 rx cycles (snapshot run), 4.00 to 4.33 over all 78 snapshots, RTL and routed netlist | bench `test=snapshot`, sign-off gatesim, runs 22 and 24 | 63d85c8 |
+| readout latency | at most 8 core cycles | 7, RTL and routed netlist | bench `test=workload`, sign-off gatesim, runs 22 and 24 | 63d85c8 |
 | readout time | at most 300 core cycles | 295 | bench `test=workload` | 63d85c8 |
 | image time | 8,192 core cycles | 8,192 | bench `test=workload` | 63d85c8 |
-| utilization | 50%, flat | 50.0% (cells 0.649 + 0.507 mm2, SRAM 1.601 mm2, core 5.519 mm2); sign-off, which counts the array at its outline, 56.0% | `scripts/check_floorplan.py`, sign-off `placement`, run 22 | 62c5b16 |
-| outline | die 3,380 by 2,800 um | 9.464 mm2 | sign-off, run 22 | 62c5b16 |
-| cells | about 31,000 (sign-off's planned sizes 34,000 top and 28,000 array, at most 1.5 times each) | 29,470 top and 19,708 array at synthesis; 27,449 logic cells at the top | sign-off `size` | 62c5b16 |
-| static IR drop | 3% per rail (2% top, 1% array) | array 0.04%; top 0.50%, fed from the six supply pad pairs | sign-off `ir`, run 22 | 62c5b16 |
-| power | typical corner, workload activity | 82.0 mW, of which the array 18.6 mW by its own run (its Liberty view, an estimate) | sign-off `power`, run 22, workload of the bench of 63d85c8 | 63d85c8 |
-| layers | signals Metal1 to TopMetal1, TopMetal2 power only | no routed signal wire above TopMetal1 (top) or Metal5 (array); sign-off's `routing` counts the bond pads (tool row) | `scripts/signal_layers.py`, run 22 | 62c5b16 |
-| scan | four chains, full scan, clock gating | four chains of 2,373 to 2,375 cycles through the array, shifted on the routed netlists; membership and balance also traced on the placed levels in CI | `scripts/scan_shift.sh`, run 22; `scripts/scan_chains.sh` | 62c5b16 |
-| four-state reset | no control output unknown after reset | pass on the routed netlists | `scripts/four_state.sh`, run 22 | 62c5b16 |
-| bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL (`doc/verification.rst`), and on the synthesized and routed netlists from three random starts and from all ones | sign-off `bench`, `gatesim`, release 1.1 | 63d85c8 |
-| mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20 (63d85c8); array 28 of 30 and 18 of 20 by the chip testbench, 29 and 19 with the array testbench (`runs/array_testbench.rst`); the same in the rebuild of 263e615 | sign-off `mutants` | 63d85c8, 263e615 |
+| utilization | 50%, flat, every standard cell but fill and decap | 49.75% (cells 0.637 + 0.508 mm2 with the antenna diodes, SRAM 1.601 mm2, core 5.519 mm2; run 22: 50.003%); sign-off, which counts the array at its outline, 55.8% | `scripts/check_floorplan.py`, sign-off `placement`, run 24 | 581931e |
+| outline | die 3,380 by 2,800 um | 9.464 mm2 | sign-off, run 24 | 581931e |
+| cells | about 31,000 (sign-off's planned sizes 34,000 top and 28,000 array, at most 1.5 times each) | 29,470 top and 19,708 array at synthesis; 27,449 logic cells at the top | sign-off `size`, run 24 | 581931e |
+| static IR drop | 3% per rail (2% top, 1% array) | array 0.04%; top 0.49%, fed from the six supply pad pairs | sign-off `ir`, run 24 | 581931e |
+| power | typical corner, workload activity | 82.0 mW, of which the array 18.6 mW by its own run (its Liberty view, an estimate) | sign-off `power`, run 24, workload of the bench of 63d85c8 | 581931e |
+| layers | signals Metal1 to TopMetal1, TopMetal2 power only | no routed signal wire above TopMetal1 (top) or Metal5 (array); sign-off's `routing` counts the bond pads (tool row) | `scripts/signal_layers.py`, run 24 | 581931e |
+| scan | four chains, full scan, clock gating | four chains of 2,373 to 2,375 cycles through the array, shifted on the routed netlists; membership and balance also traced on the placed levels in CI | `scripts/scan_shift.sh`, run 24; `scripts/scan_chains.sh` | 581931e |
+| four-state reset | no control output unknown after reset | pass on the routed netlists | `scripts/four_state.sh`, run 24 | 581931e |
+| bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL (`doc/verification.rst`), and on the synthesized and routed netlists from three random starts and from all ones | sign-off `bench`, `gatesim`, releases 1.1 and 1.2 | 63d85c8 |
+| mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20 (63d85c8); array 28 of 30 and 18 of 20 by the chip testbench, 29 and 19 with the array testbench (`runs/array_testbench.rst`); the same in the rebuild of 263e615 and in release 1.2 | sign-off `mutants` | 63d85c8, 3ae3fc5 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
-| GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules pass on the top's GDS with the array as a black box (863 rules, 9 h 4 min) and on the array's own GDS (862 rules) | sign-off `drc`, `lvs`, run 22; `make drc-extra` on release 1.1's GDS, and the array's drc alone on its GDS of release 1.1 (`runs/release.rst`, `runs/gds.rst`) | 62c5b16 |
+| GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules passed on run 22's GDS with the array as a black box (863 rules, 9 h 4 min) and on the array's own GDS (862 rules), and were not run on run 24's GDS | sign-off `drc`, `lvs`, run 24; `make drc-extra` on release 1.1's GDS, and the array's drc alone on its GDS of release 1.1 (`runs/release.rst`, `runs/gds.rst`) | 581931e, 62c5b16 |
 | antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 10 gates at cumulative ratios of 200.3 to 204.4, within its allowance of 220 | sign-off `antenna`, run 22; `make antenna-strict` on release 1.1's GDS and on the rebuild of 263e615 (`runs/antenna_strict.rst`) | 62c5b16 |
 
 ## Closed and open
@@ -91,8 +94,9 @@ checked against the previous correlator's pinout), a bit-exact reference
 model (`model/`), RTL of both levels, the chip testbench with the reset
 tests, an array testbench (clears in every cycle of a readout), constraints for the func, shift and capture modes, the flow of both
 levels to GDS with pad ring, macro and pad register placement by query,
-power grids, scan chains, the receiver capture tree built by script, a scripted
-ECO stage on the routed top that repairs on sign-off's own parasitics, seal
+power grids, scan chains, the receiver capture tree built by script, a
+scripted ECO stage on the routed top that shares the SRAMs' tie cells and
+repairs on sign-off's own parasitics, seal
 ring and fill, `corr_array` signed off, every figure of the top's sign-off,
 the hand-off views (`make views`) and the bus plan (`doc/bus_plan.rst`).
 
@@ -115,10 +119,16 @@ about the metal that the SRAM's LEF declares inside each pin
 array, on one net from the sample trunk to rows 12 and 13, reported by the
 deck's deep mode in the array's own coordinates (`runs/antenna_strict.rst`).
 
-Closed since release 1.1: sign-off's drc with the kit's extra rules, which
-a release of a die this size leaves out, passed on release 1.1's GDS
-(`make drc-extra`). It ran 863 rules and found no counted marker in
-9 h 4 min. The 875 `Pad.fR` markers of the kit's bond pad against its I/O
+Closed in release 1.2: the flat utilization, which counts the router's
+antenna diodes as the plan defines it, reads 49.75% after the ECO's new
+tie session freed 1,994 tie cells. Run 22 read 50.003% with the diodes,
+and the script had left them out (`runs/eco_ties.rst`).
+
+Not repeated on run 24: sign-off's drc with the kit's extra rules, which
+a release of a die this size leaves out. It passed on release 1.1's GDS of
+run 22 (`make drc-extra`), with 863 rules and no counted marker in
+9 h 4 min, but the ECO has since changed cells and wires beside the SRAM
+pins, so that result does not carry over to run 24. The 875 `Pad.fR` markers of the kit's bond pad against its I/O
 cell are noted by sign-off and not counted. The well and front-end group
 alone took 8 h 44 min on one thread (`runs/release.rst`, "Extra DRC rules,
 third run"), and two earlier runs were ended before it finished. That run
