@@ -159,11 +159,12 @@ Integration must know the following about the delivered block.
   not been run on the top's GDS of release 1.2 (run 24), whose ECO changed
   cells and wires beside the SRAM pins, and should be run before tape-out.
 * The kit's antenna deck, made stricter so that a diode counts only from
-  the layer that joins it (``make antenna-strict``), finds ten gates on the
-  top's GDS at cumulative ratios of 200.3 to 204.4 against 200, within the
+  the layer that joins it (``make antenna-strict``), finds twelve gates on the
+  top's GDS of release 1.2 at cumulative ratios of 200.2 to 204.4 against 200, within the
   allowance of 220 that sign-off's notes on the kit give. Six are on the write
   data inputs ``A_DIN[47]`` and ``A_DIN[16]`` of G-matrix SRAMs 0 to 2, and
-  four on one sample net inside the array (``runs/antenna_strict.rst``).
+  four on one sample net inside the array, and two on the input of an ECO
+  repair buffer beside G-matrix SRAM 2 (``runs/antenna_strict.rst``).
   ``check_antennas``, which sign-off's ``antenna`` runs, reads the SRAM
   nets about 10 points lower, since it counts no metal inside the SRAM's
   pin. A chip-level antenna check should read the SRAM's GDS, or add the

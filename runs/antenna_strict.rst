@@ -114,3 +114,22 @@ databases byte for byte), ``make antenna-strict`` ran in deep mode on 8
 threads from 12:15 to 13:01 UTC on 25 December (2,772 s) and marked the
 same ten gates at the same coordinates and ratios, 200.3 to 204.4, so it
 passes there too.
+
+Run 24
+------
+
+On run 24's GDS (release 1.2, md5 e4b431d7), the same deck in deep mode,
+made and run by the commands of ``make antenna-strict`` outside ``make``
+on a copy of the GDS with 6 threads, from 17:23 to 18:07 UTC on 25 December (2,617 s), marked the
+same ten gates at the same ratios and two more::
+
+  antenna.lyrdb: 31 rules, 12 gates at or over the kit's ratio of 200
+    ...
+    allowed   200.2 Ant.b_Metal3 gate (2260.86,1089.4;2260.86,1089.95;2260.99,1089.95;2260.99,1089.4)
+    allowed   200.2 Ant.b_Metal3 gate (2260.86,1090.98;2260.86,1091.82;2260.99,1091.82;2260.99,1090.98)
+  PASS: no gate over a metal ratio of 220
+
+The two new gates are the input of ``load_slew8961``, a ``sg13g2_buf_1``
+that the ECO's electrical session put beside G-matrix SRAM 2 (net
+``net8959``), at 200.2 on Metal3. Every gate stays within the allowance of
+220, so the check passes.

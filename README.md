@@ -81,7 +81,7 @@ on the databases of runs 22 and 24.
 | mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20 (63d85c8); array 28 of 30 and 18 of 20 by the chip testbench, 29 and 19 with the array testbench (`runs/array_testbench.rst`); the same in the rebuild of 263e615 and in release 1.2 | sign-off `mutants` | 63d85c8, 3ae3fc5 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
 | GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules passed on run 22's GDS with the array as a black box (863 rules, 9 h 4 min) and on the array's own GDS (862 rules), and were not run on run 24's GDS | sign-off `drc`, `lvs`, run 24; `make drc-extra` on release 1.1's GDS, and the array's drc alone on its GDS of release 1.1 (`runs/release.rst`, `runs/gds.rst`) | 581931e, 62c5b16 |
-| antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 10 gates at cumulative ratios of 200.3 to 204.4, within its allowance of 220 | sign-off `antenna`, run 22; `make antenna-strict` on release 1.1's GDS and on the rebuild of 263e615 (`runs/antenna_strict.rst`) | 62c5b16 |
+| antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 12 gates at cumulative ratios of 200.2 to 204.4, within its allowance of 220 (run 22: the same 10 without the two at 200.2) | sign-off `antenna`, run 24; the stricter deck on release 1.2's GDS (`runs/antenna_strict.rst`) | 581931e |
 
 ## Closed and open
 
@@ -108,8 +108,9 @@ other points that integration must know are listed in
 `doc/integration.rst` ("Open items").
 
 Listed weaknesses, within their limits: the stricter antenna deck
-(`make antenna-strict`) finds ten gates at cumulative ratios of 200.3 to
-204.4 against the kit's 200, within the allowance of 220. Six are the
+(`make antenna-strict`) finds twelve gates on run 24's GDS at cumulative
+ratios of 200.2 to 204.4 against the kit's 200, within the allowance of
+220. Six are the
 write-data inputs of G-matrix SRAMs 0 to 2 on two nets, which should get a
 diode beside the SRAM pins if the top is routed again. Sign-off's
 `antenna` (`check_antennas`) reads 194.3 and 191.5 on them: it counts the
@@ -117,7 +118,9 @@ routed wires only, and both figures fall 10.2 points short of the deck's,
 about the metal that the SRAM's LEF declares inside each pin
 (`scripts/antenna_nets.tcl`). The other four are inside the
 array, on one net from the sample trunk to rows 12 and 13, reported by the
-deck's deep mode in the array's own coordinates (`runs/antenna_strict.rst`).
+deck's deep mode in the array's own coordinates. The last two, at 200.2,
+are the input of a repair buffer that the ECO put beside G-matrix SRAM 2
+(`runs/antenna_strict.rst`).
 
 Closed in release 1.2: the flat utilization, which counts the router's
 antenna diodes as the plan defines it, reads 49.75% after the ECO's new
