@@ -127,3 +127,8 @@ start to the top's detailed placement       830 s      873 s
 detailed placement to the end               97 s       62 s
 ``.ci/run``                                 927 s      936 s
 =========================================== ========== ==========
+
+A fresh clone of commit 19ba830 (release 1.2's documents), with an empty
+HOME and nothing else running, passed in 374 s. The array's bench,
+coverage and mutants ended after 158, 157 and 250 s of sign-off's own
+time, and the top's after 61, 66 and 277 s.
