@@ -41,8 +41,9 @@ sign-off of both levels, the floorplan check, a trace of the scan chains
 as stitched in the placed levels (`scripts/scan_chains.sh`) and the
 four-state check. A fresh clone of commit 19ba830 with an empty HOME
 passed in 374 s with nothing else running. Earlier fresh clones and the
-landings' own reports, from 512 to 1,061 s since the flow's metrics reports were left
-out of CI and up to 1,455 s before, are in `runs/ci_time.rst`.
+landings' own reports, from 481 to 1,061 s since the flow's metrics
+reports were left out of CI and up to 1,455 s before, are in
+`runs/ci_time.rst`.
 
 ## Targets
 
