@@ -1,5 +1,5 @@
-Shared SRAM tie cells, run 23
-=============================
+Shared SRAM tie cells, runs 23 and 24
+=====================================
 
 The flat utilization of run 22 read 50.0% in ``scripts/check_floorplan.py``,
 but the script left out the router's antenna diodes, which the plan counts
@@ -55,8 +55,8 @@ found them over the limit, for example::
         Required ratio:  200.00 (Cumulative area) (VIOLATED)
 
 Every ECO session now places diodes and routes again until none is needed,
-at most three times. In the trial the ties session took three passes (1, 3
-and 1 diodes) and ended with no antenna violation.
+at most three times. In the trial the ties session took three passes, which
+found 1, 3 and 1 violations, and ended with none.
 
 Run 23
 ------
