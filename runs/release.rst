@@ -399,6 +399,11 @@ nine hours), which passed on release 1.1's GDS of run 22. The ECO changed
 cells and wires beside the SRAM pins, so that result does not carry over
 to run 24's GDS.
 
+After the release, ``signoff run --only placement,slack,power,routing
+--record`` on run 24's databases wrote its figures into ``runs/signoff.csv``
+(cell area 636,865 um2, setup +0.304 ns, hold +0.050 ns, 82.01 mW, 2.357 m
+of wire), and its ``routing`` item gave the same 48 bond-pad ports again.
+
 Run 23, the same flow with one electrical session, was signed off the same
 way at commit 19c6e9b and failed ``electrical`` on two SRAM pins as well as
 ``routing`` and ``record`` (``eco_ties.rst``).
