@@ -407,3 +407,14 @@ of wire), and its ``routing`` item gave the same 48 bond-pad ports again.
 Run 23, the same flow with one electrical session, was signed off the same
 way at commit 19c6e9b and failed ``electrical`` on two SRAM pins as well as
 ``routing`` and ``record`` (``eco_ties.rst``).
+
+Later checks of run 24
+----------------------
+
+Sign-off's ``routing`` check, tried again on run 24's final database (md5
+b21c22b3) at 18:41 UTC on 25 December with sign-off 1.6d (``--only
+routing``, 164 s), gave the same ``top_layer`` finding for the same 48
+bond-pad ports, so its 'tool:' row stands::
+
+  OPEN  routing      5 of 6 items passed, 164 s
+          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
