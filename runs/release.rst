@@ -418,3 +418,29 @@ bond-pad ports, so its 'tool:' row stands::
 
   OPEN  routing      5 of 6 items passed, 164 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
+
+Sign-off's drc with the kit's extra rules ran on run 24's GDS (md5
+e4b431d7) from 18:49 UTC, with 8 threads and nothing else running
+(``build/signoff_extra_rules/run``, the recipe of ``make drc-extra`` run by
+hand on the current build). Without other load the groups took far less
+time than in the earlier runs. By 19:42 UTC these had finished with no
+counted marker:
+
+============================== ========= ========
+group                          time (s)  markers
+============================== ========= ========
+extra1                         1,609     0
+extra2                         578       0
+extra3                         649       0
+extra5                         523       0
+main rules, wells              789       0
+main rules, front end          359       0
+main rules, back end           569       875 ``Pad.fR``, not counted
+density                        1,236     0
+============================== ========= ========
+
+The 875 ``Pad.fR`` markers are the same as on run 22's GDS (505 on Metal2,
+68 on each of Metal3 to TopMetal1, 98 on TopMetal2), where the kit's bond
+pad meets its I/O cell. The latch-up group extra4 and the well and
+front-end group extra0 started at 18:57 UTC and were still running at
+20:30 UTC.
