@@ -153,11 +153,11 @@ Integration must know the following about the delivered block.
 * The top's Liberty view leaves out the downlink, as noted above.
 * The kit's extra DRC rules, which a release of this size leaves out, are
   not part of the sign-off run. Run on their own (``make drc-extra``) on
-  release 1.1's GDS (run 22), they passed with no counted marker in about
-  nine hours, with the array as a black box. On the array's own GDS of
-  release 1.1 they passed in the array's drc alone (862 rules). They have
-  not been run on the top's GDS of release 1.2 (run 24), whose ECO changed
-  cells and wires beside the SRAM pins, and should be run before tape-out.
+  the top's GDS of release 1.2 (run 24), they passed with no counted
+  marker in 3 h 12 min with 8 threads on an idle machine, with the array
+  as a black box. Two groups run flat on one thread and set that time, and
+  beside other work they took up to nine hours. On the array's own GDS of
+  release 1.2 they passed in the array's drc alone (862 rules).
 * The kit's antenna deck, made stricter so that a diode counts only from
   the layer that joins it (``make antenna-strict``), finds twelve gates on the
   top's GDS of release 1.2 at cumulative ratios of 200.2 to 204.4 against 200, within the

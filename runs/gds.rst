@@ -117,7 +117,9 @@ after 106 minutes, with the latch-up rules still running after 91 minutes.
 Sign-off's drc with the extra rules later passed on the top's GDS of
 release 1.1, streamed from the same databases as run 22, with 863 rules
 and no counted marker in 9 h 4 min (``release.rst``, "Extra DRC rules,
-third run").
+third run"), and on the GDS of both levels of release 1.2 (run 24), the
+top's in 3 h 12 min and the array's in 425 s (``release.rst``, "Later
+checks of run 24").
 
 The kit's density deck (``run_drc.py --density_only``) found no violation
 on the filled top of run 18. The global densities over the die (9.464 mm2) are the

@@ -394,10 +394,10 @@ levels, and 16 cells on the receiver pad paths. ``make`` exits with an
 error because the top's sign-off fails on the ``routing`` item alone, so
 the release is not signed off.
 
-Not run on run 24: the kit's extra DRC rules (``make drc-extra``, about
-nine hours), which passed on release 1.1's GDS of run 22. The ECO changed
-cells and wires beside the SRAM pins, so that result does not carry over
-to run 24's GDS.
+Not run in the release: the kit's extra DRC rules (``make drc-extra``),
+which had passed on release 1.1's GDS of run 22. The ECO changed cells and
+wires beside the SRAM pins, so that result did not carry over to run 24's
+GDS. They were run on it afterwards and passed ("Later checks of run 24").
 
 After the release, ``signoff run --only placement,slack,power,routing
 --record`` on run 24's databases wrote its figures into ``runs/signoff.csv``
@@ -412,26 +412,27 @@ Later checks of run 24
 ----------------------
 
 Sign-off's ``routing`` check, tried again on run 24's final database (md5
-b21c22b3) at 18:41 UTC on 25 December with sign-off 1.6d (``--only
-routing``, 164 s), gave the same ``top_layer`` finding for the same 48
+b21c22b3) at 18:41 UTC on 25 December from commit 85522b6, with sign-off
+1.6d (``--only routing``, 164 s), gave the same ``top_layer`` finding for the same 48
 bond-pad ports, so its 'tool:' row stands::
 
   OPEN  routing      5 of 6 items passed, 164 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
 
 Sign-off's drc with the kit's extra rules ran on run 24's GDS (md5
-e4b431d7) from 18:49 UTC, with 8 threads and nothing else running
+e4b431d7) from 18:49 UTC, from commit 8d00efd, with 8 threads and nothing
+else running
 (``build/signoff_extra_rules/run``, the recipe of ``make drc-extra`` run by
-hand on the current build). Without other load the groups took far less
-time than in the earlier runs. By 19:42 UTC these had finished with no
-counted marker:
+hand on the current build). Every group finished with no counted marker:
 
 ============================== ========= ========
 group                          time (s)  markers
 ============================== ========= ========
+extra0 (wells, front end)      11,039    0
 extra1                         1,609     0
 extra2                         578       0
 extra3                         649       0
+extra4 (latch-up)              10,209    0
 extra5                         523       0
 main rules, wells              789       0
 main rules, front end          359       0
@@ -439,8 +440,30 @@ main rules, back end           569       875 ``Pad.fR``, not counted
 density                        1,236     0
 ============================== ========= ========
 
-The 875 ``Pad.fR`` markers are the same as on run 22's GDS (505 on Metal2,
-68 on each of Metal3 to TopMetal1, 98 on TopMetal2), where the kit's bond
-pad meets its I/O cell. The latch-up group extra4 and the well and
-front-end group extra0 started at 18:57 UTC and were still running at
-20:30 UTC.
+extra0 and extra4 run flat on one thread each, as before. With every group
+started at once and no other load, they took 3 h 4 min and 2 h 50 min
+against 8 h 44 min and 7 h 18 min in the third run on release 1.1's GDS,
+which shared the machine with CI runs and a deep-mode run of the maximal
+deck. The 875 ``Pad.fR`` markers are the same as on run 22's GDS (505 on
+Metal2, 68 on each of Metal3 to TopMetal1, 98 on TopMetal2), where the
+kit's bond pad meets its I/O cell::
+
+  PASS  drc          3 of 3 items passed, 11493 s
+          note: black boxes, not checked inside: corr_array (passed in build/signoff/corr_array/report.json)
+          note: not counted: 875 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+  SIGNOFF PARTIAL frieze_corr (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item reads "ran 863 KLayout rules, density", and
+``drc_violations`` is 0. The kit's extra rules therefore pass on release
+1.2's GDS as well, with the array as a black box.
+
+The array's GDS of release 1.2 (md5 1d20a23e, streamed from run 11's final
+database, md5 bbee2d54) differs in bytes from that of release 1.1, on which
+its drc with the extra rules had passed. Its own drc (``signoff run
+signoff/corr_array.toml --only drc -j 8``, from 22:29 UTC at commit
+27f9369) passed with all 862 rules in 425 s::
+
+  PASS  drc          3 of 3 items passed, 425 s
+          note: density was not checked
+
+So both levels of release 1.2 pass the kit's main and extra rules.

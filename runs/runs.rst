@@ -180,7 +180,8 @@ from nothing to run 22's databases again, byte for byte
 (``release.rst``, "Rebuild on a new machine"). Release 1.1, on commit
 63d85c8 and the same databases, gave the same verdicts. Sign-off's drc with
 the kit's extra rules, which a release of this die leaves out, then passed
-on its GDS in ``make drc-extra``. On a second new machine,
+on its GDS in ``make drc-extra``, and later on run 24's GDS of release
+1.2. On a second new machine,
 ``make signoff`` rebuilt both levels from an empty cache folder to run
 22's databases once more and gave the same verdicts (``release.rst``,
 "Rebuild on a second new machine").

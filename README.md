@@ -33,6 +33,7 @@ Releases (`runs/release.rst`):
 | rebuild | 263e615 | `make signoff SIGNOFF_FLAGS=--record` on a second new machine from an empty cache folder: databases byte-identical to run 22, `corr_array` SIGNOFF PASS, the top open on `routing` alone, every own check passing, `runs/signoff.csv` rewritten (2 h 46 min) |
 | (run 23) | 19c6e9b | the ECO's new tie session, built from nothing in a clean clone with `--release`: sign-off failed `electrical` on two SRAM pins besides `routing` and `record` (`runs/eco_ties.rst`) |
 | 1.2 | 3ae3fc5 | run 24 (a second electrical session): `corr_array` SIGNOFF PASS; for the top every check but `routing`, every own check passing, flat utilization 49.75% with the antenna diodes counted; the ECO, final stage, top GDS and sign-offs ran in a clean clone on run 23's build folder (1 h 56 min) |
+| after 1.2 | 85522b6, 8d00efd, 27f9369 | sign-off's drc with the kit's extra rules passes on release 1.2's GDS of run 24 (`make drc-extra`, 3 h 12 min with 8 threads on an idle machine), where the array is a black box, and on the array's own GDS of 1.2 (862 rules, 425 s); the `routing` check, tried again on run 24's database, counts the same 48 bond-pad ports |
 
 CI runs `make check` (`.ci/run`). It runs sign-off's lock, design, bench,
 coverage and mutants of both levels (the array's coverage and mutants run
@@ -81,7 +82,7 @@ on the databases of runs 22 and 24.
 | bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL (`doc/verification.rst`), and on the synthesized and routed netlists from three random starts and from all ones | sign-off `bench`, `gatesim`, releases 1.1 and 1.2 | 63d85c8 |
 | mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20 (63d85c8); array 28 of 30 and 18 of 20 by the chip testbench, 29 and 19 with the array testbench (`runs/array_testbench.rst`); the same in the rebuild of 263e615 and in release 1.2 | sign-off `mutants` | 63d85c8, 3ae3fc5 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
-| GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules passed on run 22's GDS with the array as a black box (863 rules, 9 h 4 min) and on the array's own GDS (862 rules), and were not run on run 24's GDS | sign-off `drc`, `lvs`, run 24; `make drc-extra` on release 1.1's GDS, and the array's drc alone on its GDS of release 1.1 (`runs/release.rst`, `runs/gds.rst`) | 581931e, 62c5b16 |
+| GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules pass on run 24's GDS with the array as a black box (863 rules, no counted marker) and on the array's own GDS (862 rules) | sign-off `drc`, `lvs`, run 24; `make drc-extra` and the array's drc alone on the GDS of release 1.2 (`runs/release.rst`, "Later checks of run 24") | 581931e |
 | antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 12 gates at cumulative ratios of 200.2 to 204.4, within its allowance of 220 (run 22: the same 10 without the two at 200.2) | sign-off `antenna`, run 24; the stricter deck on release 1.2's GDS (`runs/antenna_strict.rst`) | 581931e |
 
 ## Closed and open
@@ -128,16 +129,14 @@ antenna diodes as the plan defines it, reads 49.75% after the ECO's new
 tie session freed 1,994 tie cells. Run 22 read 50.003% with the diodes,
 and the script had left them out (`runs/eco_ties.rst`).
 
-Not repeated on run 24: sign-off's drc with the kit's extra rules, which
-a release of a die this size leaves out. It passed on release 1.1's GDS of
-run 22 (`make drc-extra`), with 863 rules and no counted marker in
-9 h 4 min, but the ECO has since changed cells and wires beside the SRAM
-pins, so that result does not carry over to run 24. The 875 `Pad.fR` markers of the kit's bond pad against its I/O
-cell are noted by sign-off and not counted. The well and front-end group
-alone took 8 h 44 min on one thread (`runs/release.rst`, "Extra DRC rules,
-third run"), and two earlier runs were ended before it finished. That run
-treats the array as a black box. The array's own drc with the extra rules
-(862 rules) passed on its GDS of release 1.1 in 1,598 s (`runs/gds.rst`).
+Closed after release 1.2: sign-off's drc with the kit's extra rules, which
+a release of a die this size leaves out, passes on release 1.2's GDS of
+run 24 with 863 rules and no counted marker (`make drc-extra`, 3 h 12 min
+with 8 threads and nothing else running). It treats the array as a black
+box, and the array's own drc with the extra rules (862 rules) passed on its
+GDS of release 1.2 in 425 s. The 875 `Pad.fR`
+markers of the kit's bond pad against its I/O cell are noted by sign-off
+and not counted (`runs/release.rst`, "Later checks of run 24").
 
 ## Use
 
@@ -161,8 +160,9 @@ SG13G2 kit at `$PDK_ROOT`.
 
 Results go to `build/`, which is best made a link to a cache folder. A
 stage is redone when the content of its inputs changes (`flow/common/fingerprint.sh`).
-The top's drc runs the kit's main rules. Its extra rules take about nine
-hours on this die and run on their own (`make drc-extra`).
+The top's drc runs the kit's main rules. Its extra rules run on their own
+(`make drc-extra`). Two of their groups run flat on one thread and take
+about three hours on an idle machine, and up to nine beside other work.
 
 ## Layout of the repository
 
