@@ -132,3 +132,8 @@ A fresh clone of commit 19ba830 (release 1.2's documents), with an empty
 HOME and nothing else running, passed in 374 s. The array's bench,
 coverage and mutants ended after 158, 157 and 250 s of sign-off's own
 time, and the top's after 61, 66 and 277 s.
+
+A fresh clone of commit b4a115b, with an empty HOME and nothing else
+running, passed in 368 s. The array's bench, coverage and mutants ended
+after 160, 162 and 253 s of sign-off's own time, and the top's after 74,
+68 and 283 s.

@@ -40,9 +40,9 @@ coverage and mutants of both levels (the array's coverage and mutants run
 the array testbench as well) beside the flow through placement, early
 sign-off of both levels, the floorplan check, a trace of the scan chains
 as stitched in the placed levels (`scripts/scan_chains.sh`) and the
-four-state check. A fresh clone of commit 19ba830 with an empty HOME
-passed in 374 s with nothing else running. Earlier fresh clones and the
-landings' own reports, from 481 to 1,061 s since the flow's metrics
+four-state check. A fresh clone of commit b4a115b with an empty HOME
+passed in 368 s with nothing else running. Earlier fresh clones and the
+landings' own reports, from 374 to 1,061 s since the flow's metrics
 reports were left out of CI and up to 1,455 s before, are in
 `runs/ci_time.rst`.
 
