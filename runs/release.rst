@@ -419,6 +419,13 @@ bond-pad ports, so its 'tool:' row stands::
   OPEN  routing      5 of 6 items passed, 164 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
 
+Tried once more at 23:01 UTC on 25 December from commit a40e4a1 on the same
+database (``--only routing -j 4``, 156 s), it gave the same finding for the
+same 48 ports::
+
+  OPEN  routing      5 of 6 items passed, 156 s
+          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
+
 Sign-off's drc with the kit's extra rules ran on run 24's GDS (md5
 e4b431d7) from 18:49 UTC, from commit 8d00efd, with 8 threads and nothing
 else running
