@@ -137,3 +137,6 @@ A fresh clone of commit b4a115b, with an empty HOME and nothing else
 running, passed in 368 s. The array's bench, coverage and mutants ended
 after 160, 162 and 253 s of sign-off's own time, and the top's after 74,
 68 and 283 s.
+
+A fresh clone of commit 082d414 (release records since), with an empty
+HOME and nothing else running, passed in 379 s on 25 December.
