@@ -140,3 +140,6 @@ after 160, 162 and 253 s of sign-off's own time, and the top's after 74,
 
 A fresh clone of commit 082d414 (release records since), with an empty
 HOME and nothing else running, passed in 379 s on 25 December.
+
+A fresh clone of commit 32e4db7, with an empty HOME and nothing else
+running, passed in 426 s on 26 December.
