@@ -143,3 +143,6 @@ HOME and nothing else running, passed in 379 s on 25 December.
 
 A fresh clone of commit 32e4db7, with an empty HOME and nothing else
 running, passed in 426 s on 26 December.
+
+A fresh clone of commit 59a06a9, with an empty HOME and nothing else
+running, passed in 433 s on 26 December.
