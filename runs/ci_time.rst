@@ -146,3 +146,6 @@ running, passed in 426 s on 26 December.
 
 A fresh clone of commit 59a06a9, with an empty HOME and nothing else
 running, passed in 433 s on 26 December.
+
+A fresh clone of commit 988a336, with an empty HOME and nothing else
+running, passed in 454 s on 26 December.
