@@ -149,3 +149,6 @@ running, passed in 433 s on 26 December.
 
 A fresh clone of commit 988a336, with an empty HOME and nothing else
 running, passed in 454 s on 26 December.
+
+A fresh clone of commit 247224a, with an empty HOME and nothing else
+running, passed in 440 s on 26 December.
