@@ -468,6 +468,13 @@ An eighth try at 01:06 UTC on 26 December from commit b3cc4a6, with the same
   OPEN  routing      5 of 6 items passed, 186 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
 
+A ninth try at 01:24 UTC on 26 December from commit e2219f8, with the same
+``signoff`` 1.6d and the same database (md5 b21c22b3, ``--only routing -j 4``,
+166 s), gave the same finding for the same 48 ports::
+
+  OPEN  routing      5 of 6 items passed, 166 s
+          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
+
 Sign-off's drc with the kit's extra rules ran on run 24's GDS (md5
 e4b431d7) from 18:49 UTC, from commit 8d00efd, with 8 threads and nothing
 else running
