@@ -152,3 +152,6 @@ running, passed in 454 s on 26 December.
 
 A fresh clone of commit 247224a, with an empty HOME and nothing else
 running, passed in 440 s on 26 December.
+
+A fresh clone of commit ade488e, with an empty HOME and nothing else
+running, passed in 467 s on 26 December.
