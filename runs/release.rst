@@ -411,69 +411,28 @@ way at commit 19c6e9b and failed ``electrical`` on two SRAM pins as well as
 Later checks of run 24
 ----------------------
 
-Sign-off's ``routing`` check, tried again on run 24's final database (md5
-b21c22b3) at 18:41 UTC on 25 December from commit 85522b6, with sign-off
-1.6d (``--only routing``, 164 s), gave the same ``top_layer`` finding for the same 48
-bond-pad ports, so its 'tool:' row stands::
+Sign-off's ``routing`` check was tried again on run 24's final database
+(md5 b21c22b3) with the same ``signoff`` 1.6d, ``--only routing`` and a
+folder of its own each time. Every try gave the same ``top_layer`` finding
+for the same 48 bond-pad ports, so its 'tool:' row stands::
 
-  OPEN  routing      5 of 6 items passed, 164 s
+  OPEN  routing      5 of 6 items passed, 157 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
 
-Tried once more at 23:01 UTC on 25 December from commit a40e4a1 on the same
-database (``--only routing -j 4``, 156 s), it gave the same finding for the
-same 48 ports::
-
-  OPEN  routing      5 of 6 items passed, 156 s
-          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
-
-A third try at 23:30 UTC on 25 December from commit bd7a286, on the same
-database (md5 b21c22b3, ``--only routing -j 4``, 155 s), gave the same
-finding for the same 48 ports again::
-
-  OPEN  routing      5 of 6 items passed, 155 s
-          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
-
-A fourth try at 23:50 UTC on 25 December from commit 215fd81, with the same
-``signoff`` 1.6d and the same database (md5 b21c22b3, ``--only routing -j 4``,
-158 s), gave the same finding for the same 48 ports::
-
-  OPEN  routing      5 of 6 items passed, 158 s
-          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
-
-A fifth try at 00:08 UTC on 26 December from commit d3b0d44, with the same
-``signoff`` 1.6d and the same database (md5 b21c22b3, ``--only routing -j 4``,
-155 s), gave the same finding for the same 48 ports::
-
-  OPEN  routing      5 of 6 items passed, 155 s
-          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
-
-A sixth try at 00:29 UTC on 26 December from commit 0e8343d, with the same
-``signoff`` 1.6d and the same database (md5 b21c22b3, ``--only routing -j 4``,
-170 s), gave the same finding for the same 48 ports::
-
-  OPEN  routing      5 of 6 items passed, 170 s
-          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
-
-A seventh try at 00:47 UTC on 26 December from commit 3e37e02, with the same
-``signoff`` 1.6d and the same database (md5 b21c22b3, ``--only routing -j 4``,
-166 s), gave the same finding for the same 48 ports::
-
-  OPEN  routing      5 of 6 items passed, 166 s
-          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
-
-An eighth try at 01:06 UTC on 26 December from commit b3cc4a6, with the same
-``signoff`` 1.6d and the same database (md5 b21c22b3, ``--only routing -j 4``,
-186 s), gave the same finding for the same 48 ports::
-
-  OPEN  routing      5 of 6 items passed, 186 s
-          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
-
-A ninth try at 01:24 UTC on 26 December from commit e2219f8, with the same
-``signoff`` 1.6d and the same database (md5 b21c22b3, ``--only routing -j 4``,
-166 s), gave the same finding for the same 48 ports::
-
-  OPEN  routing      5 of 6 items passed, 166 s
-          fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
+==== ============================ ======= ========= ========
+try  time (UTC)                   commit  threads   time (s)
+==== ============================ ======= ========= ========
+1    25 December 18:41            85522b6 default   164
+2    25 December 23:01            a40e4a1 4         156
+3    25 December 23:30            bd7a286 4         155
+4    25 December 23:50            215fd81 4         158
+5    26 December 00:08            d3b0d44 4         155
+6    26 December 00:29            0e8343d 4         170
+7    26 December 00:47            3e37e02 4         166
+8    26 December 01:06            b3cc4a6 4         186
+9    26 December 01:24            e2219f8 4         166
+10   26 December 01:45            f0ad9c4 4         157
+==== ============================ ======= ========= ========
 
 Sign-off's drc with the kit's extra rules ran on run 24's GDS (md5
 e4b431d7) from 18:49 UTC, from commit 8d00efd, with 8 threads and nothing
