@@ -155,3 +155,6 @@ running, passed in 440 s on 26 December.
 
 A fresh clone of commit ade488e, with an empty HOME and nothing else
 running, passed in 467 s on 26 December.
+
+A fresh clone of commit bd1093c, with an empty HOME and nothing else
+running, passed in 416 s on 26 December.
