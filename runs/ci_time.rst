@@ -161,3 +161,6 @@ running, passed in 416 s on 26 December.
 
 A fresh clone of commit 75bb1f6, with an empty HOME and nothing else
 running, passed in 404 s on 26 December.
+
+A fresh clone of commit dbd54b8, with an empty HOME and nothing else
+running, passed in 410 s on 26 December.
