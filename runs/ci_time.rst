@@ -164,3 +164,6 @@ running, passed in 404 s on 26 December.
 
 A fresh clone of commit dbd54b8, with an empty HOME and nothing else
 running, passed in 410 s on 26 December.
+
+A fresh clone of commit 434da06, with an empty HOME and nothing else
+running, passed in 387 s on 26 December.
