@@ -167,3 +167,6 @@ running, passed in 410 s on 26 December.
 
 A fresh clone of commit 434da06, with an empty HOME and nothing else
 running, passed in 387 s on 26 December.
+
+A fresh clone of commit 045c1e7, with an empty HOME and nothing else
+running, passed in 405 s on 26 December.
