@@ -170,3 +170,6 @@ running, passed in 387 s on 26 December.
 
 A fresh clone of commit 045c1e7, with an empty HOME and nothing else
 running, passed in 405 s on 26 December.
+
+A fresh clone of commit d269b40, with an empty HOME and nothing else
+running, passed in 459 s on 26 December.
