@@ -173,3 +173,6 @@ running, passed in 405 s on 26 December.
 
 A fresh clone of commit d269b40, with an empty HOME and nothing else
 running, passed in 459 s on 26 December.
+
+A fresh clone of commit 32fe407, with an empty HOME and nothing else
+running, passed in 414 s on 26 December.
