@@ -176,3 +176,6 @@ running, passed in 459 s on 26 December.
 
 A fresh clone of commit 32fe407, with an empty HOME and nothing else
 running, passed in 414 s on 26 December.
+
+A fresh clone of commit c033003, with an empty HOME and nothing else
+running, passed in 396 s on 26 December.
