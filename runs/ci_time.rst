@@ -182,3 +182,6 @@ running, passed in 396 s on 26 December.
 
 A fresh clone of commit cd0eb20, with an empty HOME and nothing else
 running, passed in 386 s on 26 December.
+
+A fresh clone of commit 67507cf, with an empty HOME and nothing else
+running, passed in 398 s on 26 December.
