@@ -185,3 +185,6 @@ running, passed in 386 s on 26 December.
 
 A fresh clone of commit 67507cf, with an empty HOME and nothing else
 running, passed in 398 s on 26 December.
+
+A fresh clone of commit 67dfadc, with an empty HOME and nothing else
+running, passed in 428 s on 26 December.
