@@ -416,7 +416,7 @@ Sign-off's ``routing`` check was tried again on run 24's final database
 folder of its own each time. Every try gave the same ``top_layer`` finding
 for the same 48 bond-pad ports, so its 'tool:' row stands::
 
-  OPEN  routing      5 of 6 items passed, 170 s
+  OPEN  routing      5 of 6 items passed, 182 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
 
 ==== ============================ ======= ========= ========
@@ -443,6 +443,7 @@ try  time (UTC)                   commit  threads   time (s)
 19   26 December 04:32            b10e0fa 4         167
 20   26 December 04:49            2db2776 4         183
 21   26 December 05:08            64e9bdf 4         170
+22   26 December 05:27            7b5038f 4         182
 ==== ============================ ======= ========= ========
 
 Sign-off's drc with the kit's extra rules ran on run 24's GDS (md5
