@@ -416,7 +416,7 @@ Sign-off's ``routing`` check was tried again on run 24's final database
 folder of its own each time. Every try gave the same ``top_layer`` finding
 for the same 48 bond-pad ports, so its 'tool:' row stands::
 
-  OPEN  routing      5 of 6 items passed, 182 s
+  OPEN  routing      5 of 6 items passed, 163 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
 
 ==== ============================ ======= ========= ========
@@ -444,6 +444,7 @@ try  time (UTC)                   commit  threads   time (s)
 20   26 December 04:49            2db2776 4         183
 21   26 December 05:08            64e9bdf 4         170
 22   26 December 05:27            7b5038f 4         182
+23   26 December 05:45            595e7bf 4         163
 ==== ============================ ======= ========= ========
 
 Sign-off's drc with the kit's extra rules ran on run 24's GDS (md5
