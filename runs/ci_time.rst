@@ -194,3 +194,6 @@ running, passed in 425 s on 26 December.
 
 A fresh clone of commit 67a2dde, with an empty HOME and nothing else
 running, passed in 423 s on 26 December.
+
+A fresh clone of commit 917e708, with an empty HOME and nothing else
+running, passed in 418 s on 26 December.
