@@ -416,7 +416,7 @@ Sign-off's ``routing`` check was tried again on run 24's final database
 folder of its own each time. Every try gave the same ``top_layer`` finding
 for the same 48 bond-pad ports, so its 'tool:' row stands::
 
-  OPEN  routing      5 of 6 items passed, 163 s
+  OPEN  routing      5 of 6 items passed, 172 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
 
 ==== ============================ ======= ========= ========
@@ -445,6 +445,7 @@ try  time (UTC)                   commit  threads   time (s)
 21   26 December 05:08            64e9bdf 4         170
 22   26 December 05:27            7b5038f 4         182
 23   26 December 05:45            595e7bf 4         163
+24   26 December 06:04            091c978 4         172
 ==== ============================ ======= ========= ========
 
 Sign-off's drc with the kit's extra rules ran on run 24's GDS (md5
