@@ -197,3 +197,6 @@ running, passed in 423 s on 26 December.
 
 A fresh clone of commit 917e708, with an empty HOME and nothing else
 running, passed in 418 s on 26 December.
+
+A fresh clone of commit 732220f, with an empty HOME and nothing else
+running, passed in 395 s on 26 December.
