@@ -416,7 +416,7 @@ Sign-off's ``routing`` check was tried again on run 24's final database
 folder of its own each time. Every try gave the same ``top_layer`` finding
 for the same 48 bond-pad ports, so its 'tool:' row stands::
 
-  OPEN  routing      5 of 6 items passed, 157 s
+  OPEN  routing      5 of 6 items passed, 153 s
           fail top_layer: 48 nets above TopMetal1: core_clk on TopMetal2 at 1645.000 2695.000 um, ...
 
 ==== ============================ ======= ========= ========
@@ -448,6 +448,7 @@ try  time (UTC)                   commit  threads   time (s)
 24   26 December 06:04            091c978 4         172
 25   26 December 06:22            d5d7cd8 4         160
 26   26 December 06:39            f3a50bf 4         157
+27   26 December 06:56            19e52ba 4         153
 ==== ============================ ======= ========= ========
 
 Sign-off's drc with the kit's extra rules ran on run 24's GDS (md5

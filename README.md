@@ -33,7 +33,7 @@ Releases (`runs/release.rst`):
 | rebuild | 263e615 | `make signoff SIGNOFF_FLAGS=--record` on a second new machine from an empty cache folder: databases byte-identical to run 22, `corr_array` SIGNOFF PASS, the top open on `routing` alone, every own check passing, `runs/signoff.csv` rewritten (2 h 46 min) |
 | (run 23) | 19c6e9b | the ECO's new tie session, built from nothing in a clean clone with `--release`: sign-off failed `electrical` on two SRAM pins besides `routing` and `record` (`runs/eco_ties.rst`) |
 | 1.2 | 3ae3fc5 | run 24 (a second electrical session): `corr_array` SIGNOFF PASS; for the top every check but `routing`, every own check passing, flat utilization 49.75% with the antenna diodes counted; the ECO, final stage, top GDS and sign-offs ran in a clean clone on run 23's build folder (1 h 56 min) |
-| after 1.2 | 8d00efd, 27f9369, f3a50bf | sign-off's drc with the kit's extra rules passes on release 1.2's GDS of run 24 (`make drc-extra`, 3 h 12 min with 8 threads on an idle machine), where the array is a black box, and on the array's own GDS of 1.2 (862 rules, 425 s); the `routing` check, tried twenty-six times on run 24's database from 18:41 UTC on 25 December to 06:39 UTC on 26 December (the last from f3a50bf; each try's commit is in `runs/release.rst`), counts the same 48 bond-pad ports |
+| after 1.2 | 8d00efd, 27f9369, 19e52ba | sign-off's drc with the kit's extra rules passes on release 1.2's GDS of run 24 (`make drc-extra`, 3 h 12 min with 8 threads on an idle machine), where the array is a black box, and on the array's own GDS of 1.2 (862 rules, 425 s); the `routing` check, tried twenty-seven times on run 24's database from 18:41 UTC on 25 December to 06:56 UTC on 26 December (the last from 19e52ba; each try's commit is in `runs/release.rst`), counts the same 48 bond-pad ports |
 
 CI runs `make check` (`.ci/run`). It runs sign-off's lock, design, bench,
 coverage and mutants of both levels (the array's coverage and mutants run
