@@ -206,3 +206,6 @@ running, passed in 405 s on 26 December.
 
 A fresh clone of commit 51ee745, with an empty HOME and nothing else
 running, passed in 373 s on 26 December.
+
+A fresh clone of commit 6be9d0a, with an empty HOME and nothing else
+running, passed in 373 s on 26 December.
