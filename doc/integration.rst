@@ -40,8 +40,9 @@ Bring-up sequence
    8,200 core cycles after it.
 
 A status frame (command 4) confirms the registers and the error counters at
-any time. ``uplink_errors`` counts packets that the chip discarded, so the
-host should read it after every table load.
+any time while no snapshot is armed. An armed snapshot holds it back until
+the capture, and a restart clears the arm. ``uplink_errors`` counts packets
+that the chip discarded, so the host should read it after every table load.
 
 Changing settings
 -----------------

@@ -139,6 +139,9 @@ uplink                      ignored until ready (below)       not affected
 armed snapshot              cleared                           cleared
 =========================== ================================= ======================================
 
+A status frame that starts during a restart may show the integration count
+from before it.
+
 The uplink receiver ignores ``ul_valid`` and ``ul_data`` until its reset has
 ended and it has then seen ``ul_valid`` low at a rising edge of ``ul_clk``.
 A packet is therefore received if ``ul_valid`` is low at the fourth rising
@@ -370,6 +373,10 @@ A burst of any other length, a CRC that does not match, an unknown type,
 register or command, or an address out of range makes the packet void: it
 changes nothing and the ``uplink_errors`` counter counts it. The uplink has
 no flow control. The chip takes one packet every 24 nibbles without limit.
+A packet takes effect, as its register write, its command or its count of an
+error, at most 2 ``ul_clk`` cycles plus 6 ``core_clk`` cycles after the
+rising edge of ``ul_clk`` that takes its last nibble. That instant is the
+write of "Configuration load".
 
 Registers:
 
@@ -477,7 +484,8 @@ byte       field                     meaning
 10 to 11   ``CAL_PERIOD``
 12         states                    ``CAL_STATE`` in bits 5:4, ``OBS_STATE`` in bits 1:0
 13 to 14   ``GUARD``
-15 to 16   integrations              integrations completed since reset or restart
+15 to 16   integrations              integrations whose last dump has been accumulated since reset
+                                     or restart
 17         CRC
 ========== ========================= ===============================================================
 
@@ -507,9 +515,10 @@ in ``rx_clk`` periods. It is the same for every element, and is at most 5.
 
 A snapshot stays armed while the sample path is idle, and holds back the
 other frames until it is taken. A second arm while one is armed has no
-effect. Reset and restart clear it. Once captured, the snapshot is a queued
-frame, so a restart decoded after the capture lets it be sent, while a
-reset drops it.
+effect. An arm that comes after the capture arms a new snapshot once the
+captured one has been sent. Reset and restart clear it. Once captured, the
+snapshot is a queued frame, so a restart decoded after the capture lets it
+be sent, while a reset drops it.
 
 Shared resources
 ----------------

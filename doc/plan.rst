@@ -244,10 +244,10 @@ holding register is read long before it is overwritten.
 
 A clear stops a readout under way. The array and the readout unit register
 the clear at the same edge, and the readout unit starts no readout while its
-copy is high, for the restart's 16 cycles. Because ``readout_start`` leaves
-the array two cycles after the select of count 0, a readout selected just
-before the clear can still raise ``readout_start`` up to two cycles after
-the clear was taken, with no count after it. The readout unit discards it.
+copy is high, for the restart's 16 cycles. ``readout_start``,
+``dump_loaded`` and counts already selected can still leave the array up to
+two cycles after the clear was taken, and the readout unit discards them
+while its copy of the clear is high.
 
 Memories
 --------
@@ -386,7 +386,9 @@ crosses the ``corr_array`` boundary is registered on both sides.
 ====================== ===== =========================================================
 signal                 width meaning
 ====================== ===== =========================================================
-``sample_valid``       1     a word is present (the sample strobe)
+``sample_valid``       1     a word is present (the sample strobe), in any cycle,
+                             back to back, and from the first cycle after ``clear``
+                             falls or ``rst_n`` rises
 ``sample_word``        39    FIFO word, as above
 ====================== ===== =========================================================
 
