@@ -237,7 +237,7 @@ bond: build/frieze_corr/final.odb scripts/bond_diagram.py
 SIGNOFF_CI = build/signoff_ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: check check-flow check-model check-bench check-bench-top check-bench-array check-placed check-placed-array check-placed-top check-placed-top-layout check-floorplan \
+.PHONY: check check-flow check-model check-width check-bench check-bench-top check-bench-array check-placed check-placed-array check-placed-top check-placed-top-layout check-floorplan \
   check-chains check-four-state signoff
 # the top is placed on views of the placed array, as CI does; a later plain make rebuilds it on the
 # routed array's views
@@ -252,11 +252,15 @@ BENCH_CORES ?= 6
 ARRAY_BENCH_CORES ?= 3
 
 check-flow:
-	$(MAKE) -j 3 --output-sync=target check-model check-four-state check-placed check-floorplan check-chains \
-	  SKIP_REPORT_METRICS=1
+	$(MAKE) -j 3 --output-sync=target check-model check-width check-four-state check-placed check-floorplan \
+	  check-chains SKIP_REPORT_METRICS=1
 
 check-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_view_corners.py tests/test_antenna_ratios.py
+
+# the chip testbench on the RTL at w = 8, the width that the requirements plan, besides the built 7
+check-width:
+	scripts/bench_width.sh 8 workload config
 
 check-bench:
 	$(MAKE) -j 2 --output-sync=target check-bench-top check-bench-array

@@ -1,6 +1,7 @@
 {
  "top": "frieze_corr",
  "files": [
+  "rtl/frieze_settings_pkg.sv",
   "rtl/array_row.sv",
   "rtl/calibration_unit.sv",
   "rtl/clock_buffer.sv",

@@ -1,6 +1,7 @@
 {
  "top": "corr_array",
  "files": [
+  "rtl/frieze_settings_pkg.sv",
   "rtl/clock_gate.sv",
   "rtl/correlator.sv",
   "rtl/array_row.sv",

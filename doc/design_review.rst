@@ -38,8 +38,8 @@ R6   Floorplan boxes narrower than their SRAMs, no halo, and  medium   Columns s
      no room for the MAC lanes.                                        lanes in the channels between facing pairs.          placed run's picture
 R7   Utilization undefined across levels: ``signoff`` counts  medium   50% is a flat figure of cells of both levels and     utilization script on every
      the array at its outline, giving 58% against 50%.                 SRAMs over the core, measured by the project.        placed top
-R8   Configuration changed while running can end an           medium   Shadow registers loaded at the ``rx_clk``            ``test=config``
-     integration early and leave calibration dividing by               integration boundary by request and acknowledge.
+R8   Configuration changed while running can end an           medium   Shadow registers taken by request and acknowledge,   ``test=config``
+     integration early and leave calibration dividing by               applied at the ``rx_clk`` integration boundary.
      the wrong count.
 R9   Noise switching not tied to boundaries, so about 3% of   medium   The ``rx_clk`` side switches ``fe_ctrl`` at the      ``test=schedule``
      the first dump of a tagged integration has the wrong              boundary by sample number and carries the state in

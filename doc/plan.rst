@@ -72,6 +72,15 @@ Counter width
 to 10 allowed. A dump is D = 2^w - 1 samples, the largest count that fits
 the counter. The downlink headers carry w.
 
+w is set once, in ``frieze_settings_pkg``, which gives the default of
+``COUNT_WIDTH`` to ``frieze_corr``, ``frieze_core`` and ``corr_array``, so
+both levels are built at the same width. ``frieze_core`` passes
+``COUNT_WIDTH`` to every unit but the array, which sign-off tests inside the
+chip with no override of its parameters, and its elaboration fails when its
+own width is not the package's. The top's synthesis also reads the width of
+``count_value`` from the array's Liberty view and fails when it is not the
+top's w. The chip testbench also runs at w = 8 (``make check-width``).
+
 w is set to 7 from the first synthesis, which counted 33,457 cells for the
 chip at w = 7 and 35,116 at w = 8 (standard cells of both levels, SRAMs and
 pads aside, no buffers), against the planned 31,000. w = 7 is the nearest.
@@ -200,11 +209,14 @@ the whole word to the readout sequencer and the snapshot capture.
 
 Configuration reaches the ``rx_clk`` side by a request and acknowledge
 crossing. The link unit keeps a staging copy that accepts every register
-write at once. When no load is pending and the staging copy has changed, it
-is copied into the shadow registers, which then hold still, and a load is
-requested. The ``rx_clk`` side takes the shadow registers at its next
-integration boundary, or at once while it is idle, and acknowledges. A
-write never waits, so the packet decoder never stalls.
+write at once. When no load is under way and the staging copy has changed,
+it is copied into the shadow registers, which then hold still, and a load is
+requested. The ``rx_clk`` side takes the shadow registers and acknowledges
+as soon as the request is synchronized, running or not, so each load ends
+within a few cycles and the next can follow. It applies the copy it took at
+the next integration boundary, or at once while it is idle. A later load
+replaces a copy that is still waiting, so the last value written is the one
+applied. A write never waits, so the packet decoder never stalls.
 
 Correlator array
 ----------------

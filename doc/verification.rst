@@ -46,7 +46,7 @@ Simulated times are each run's ``core_clk`` cycle count, at 8.68 ns, in the benc
      - void packets, limits, counters, then a run in test mode with ``rx_clk`` and ``ul_clk`` held
      - 77 us
    * - ``test=config``
-     - configuration loads, a restart with a load pending, a long integration
+     - configuration loads: ``GUARD`` and a new state in consecutive packets (``consecutive_writes_state``), ``CONTROL`` written 0 and then 1 in one integration (``control_rewritten``), three writes in one integration, a restart with a load pending, a long integration
      - 2.55 ms
    * - ``test=schedule``
      - calibration schedule and its changes
@@ -271,6 +271,12 @@ one change, and run as below. Each change makes the named check fail.
    * - integrations counted in steps of 2
      - ``snapshot``, ``restart``, ``config``, ``schedule``, both ``workload`` runs, ``randomreset``
      - ``status_integrations`` (``snapshot``), ``visibility_integration_number`` (the others)
+   * - configuration load acknowledged by the ``rx_clk`` side only at an integration boundary
+     - ``config``
+     - ``fe_ctrl_at_edge`` and ``consecutive_writes_state``, and ``control_rewritten`` in a copy of the run without the ``GUARD`` and state writes
+   * - ``corr_array`` left at its default width in a chip built at w = 8
+     - ``workload`` at w = 8 (``make check-width``)
+     - ``visibility_values`` (124 of 128 words differ)
 
 Bench faults
 ------------
@@ -441,8 +447,9 @@ limits, schedule and guard. ``tests/test_model.py`` checks it against
 worked cases. It steps once per rising edge of ``rx_clk`` and does not
 model ``core_clk`` cycles, so it does not predict when a load or a restart
 lands inside the windows that the specification gives. An idle sample
-path takes a pending load at its next edge, a running one at the first
-boundary at least five edges after the write, and a restart takes no time.
+path takes the last value written at its next edge, a running one at the
+first boundary at least five edges after that write, and a restart takes no
+time.
 The header's cycle counts (readout latency 7, readout 295, image 8,192,
 snapshot delay 5) are entered as the chip counts them, not derived. The
 chip testbench has its own model and does not use this one.
@@ -499,8 +506,8 @@ equivalent.
      - It samples ``rx_sample`` on every edge and is read first at least
        two edges after E0.
    * - ``boundary`` stuck at 1 in ``stop_run`` (``run_control``)
-     - A running path always has the run bit loaded as 1 and loads only at
-       a boundary, so the term is redundant.
+     - A running path always has the run bit loaded as 1 and applies a
+       load only at a boundary, so the term is redundant.
    * - divider ``state`` never reset (``reciprocal_divider``)
      - Without its reset the state still steps while ``rst_n`` is low.
        The divider's other registers and its ``start`` input are held at

@@ -376,8 +376,9 @@ class Chip:
         self.registers[address] = value
         self.request_load()
 
+    # a later write replaces a load that still waits, so the last value written applies
     def request_load(self, forced=False):
-        if self.shadow is None and (forced or self.registers != self.loaded):
+        if forced or self.shadow is not None or self.registers != self.loaded:
             self.shadow = dict(self.registers)
             self.shadow_edge = self.edges
 
@@ -406,7 +407,6 @@ class Chip:
         self.loaded = self.shadow
         self.settings = configuration(self.loaded)
         self.shadow = None
-        self.request_load()
 
     def begin_integration(self):
         settings = self.settings

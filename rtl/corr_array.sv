@@ -1,5 +1,5 @@
 module corr_array #(
-  parameter int COUNT_WIDTH = 7
+  parameter int COUNT_WIDTH = frieze_settings_pkg::COUNT_WIDTH
 ) (
   input  logic                   core_clk,
   input  logic                   rst_n,

@@ -1,5 +1,5 @@
 module frieze_core #(
-  parameter int COUNT_WIDTH = 7
+  parameter int COUNT_WIDTH = frieze_settings_pkg::COUNT_WIDTH
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -138,7 +138,19 @@ module frieze_core #(
     .sample_word     (sample_word)
   );
 
-  // the hardened array is built at its own default width, which COUNT_WIDTH must equal
+  // The array takes its width from the build settings rather than an override, because sign-off
+  // tests it inside the chip and allows no override of its parameters there. The top's synthesis
+  // reads the hardened array as its Liberty view and defines CORR_ARRAY_VIEW_WIDTH as the width of
+  // that view's count_value.
+  if (COUNT_WIDTH != frieze_settings_pkg::COUNT_WIDTH) begin : g_array_width
+    $error("corr_array counts %0d bits and the top %0d", frieze_settings_pkg::COUNT_WIDTH, COUNT_WIDTH);
+  end
+`ifdef CORR_ARRAY_VIEW_WIDTH
+  if (`CORR_ARRAY_VIEW_WIDTH != COUNT_WIDTH) begin : g_view_width
+    $error("the hardened corr_array counts %0d bits and the top %0d", `CORR_ARRAY_VIEW_WIDTH, COUNT_WIDTH);
+  end
+`endif
+
   corr_array u_array (
     .core_clk      (core_clk),
     .rst_n         (core_rst_n),

@@ -1,5 +1,5 @@
 module frieze_corr #(
-  parameter int COUNT_WIDTH = 7
+  parameter int COUNT_WIDTH = frieze_settings_pkg::COUNT_WIDTH
 ) (
   input  wire         core_clk,
   input  wire         rst_n,

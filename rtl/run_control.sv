@@ -20,6 +20,21 @@ module run_control #(
   localparam logic [COUNT_WIDTH-1:0] SAMPLE_BEFORE_END = {{(COUNT_WIDTH - 2){1'b1}}, 2'b01};
 
   logic                   request_synced;
+  logic                   load_take;
+  logic                   taken_valid;
+  logic                   taken_run;
+  logic [23:0]            taken_int_length;
+  logic [15:0]            taken_cal_period;
+  logic [1:0]             taken_obs_state;
+  logic [1:0]             taken_cal_state;
+  logic [15:0]            taken_guard;
+  logic                   waiting;
+  logic                   waiting_run;
+  logic [23:0]            waiting_int_length;
+  logic [15:0]            waiting_cal_period;
+  logic [1:0]             waiting_obs_state;
+  logic [1:0]             waiting_cal_state;
+  logic [15:0]            waiting_guard;
   logic                   loaded_run;
   logic [23:0]            loaded_int_length;
   logic [15:0]            loaded_cal_period;
@@ -64,17 +79,59 @@ module run_control #(
     .data_out (request_synced)
   );
 
+  // The load is taken and acknowledged as soon as the request is synchronized, running or not, so
+  // that the core_clk side can start the next one at once. The taken copy waits for the next
+  // integration boundary, or applies at once while the path is idle; a later load replaces it, so
+  // the last value written is the one that applies.
   assign running = fe_state[2];
   assign boundary = pair_valid && pair_dump_end && pair_last;
-  assign load_now = request_synced && !load_ack && (!running || boundary);
+  assign load_take = request_synced && !load_ack;
 
   always_ff @(posedge rx_clock or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       load_ack <= 1'b0;
-    end else if (load_now) begin
+    end else if (load_take) begin
       load_ack <= 1'b1;
     end else if (!request_synced) begin
       load_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge rx_clock or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      taken_run <= 1'b0;
+      taken_int_length <= '0;
+      taken_cal_period <= '0;
+      taken_obs_state <= '0;
+      taken_cal_state <= '0;
+      taken_guard <= '0;
+    end else if (load_take) begin
+      taken_run <= cfg_run;
+      taken_int_length <= cfg_int_length;
+      taken_cal_period <= cfg_cal_period;
+      taken_obs_state <= cfg_obs_state;
+      taken_cal_state <= cfg_cal_state;
+      taken_guard <= cfg_guard;
+    end
+  end
+
+  // the load that waits: the one taken at this edge, else the one taken before
+  assign waiting = load_take || taken_valid;
+  assign waiting_run = load_take ? cfg_run : taken_run;
+  assign waiting_int_length = load_take ? cfg_int_length : taken_int_length;
+  assign waiting_cal_period = load_take ? cfg_cal_period : taken_cal_period;
+  assign waiting_obs_state = load_take ? cfg_obs_state : taken_obs_state;
+  assign waiting_cal_state = load_take ? cfg_cal_state : taken_cal_state;
+  assign waiting_guard = load_take ? cfg_guard : taken_guard;
+  assign load_now = waiting && (!running || boundary);
+
+  always_ff @(posedge rx_clock or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      taken_valid <= 1'b0;
+    end else if (load_now) begin
+      taken_valid <= 1'b0;
+    end else if (load_take) begin
+      taken_valid <= 1'b1;
     end
   end
 
@@ -87,22 +144,22 @@ module run_control #(
       loaded_cal_state <= '0;
       loaded_guard <= '0;
     end else if (load_now) begin
-      loaded_run <= cfg_run;
-      loaded_int_length <= cfg_int_length;
-      loaded_cal_period <= cfg_cal_period;
-      loaded_obs_state <= cfg_obs_state;
-      loaded_cal_state <= cfg_cal_state;
-      loaded_guard <= cfg_guard;
+      loaded_run <= waiting_run;
+      loaded_int_length <= waiting_int_length;
+      loaded_cal_period <= waiting_cal_period;
+      loaded_obs_state <= waiting_obs_state;
+      loaded_cal_state <= waiting_cal_state;
+      loaded_guard <= waiting_guard;
     end
   end
 
   // a load at this edge applies to the integration that starts here
-  assign next_run = load_now ? cfg_run : loaded_run;
-  assign next_int_length = load_now ? cfg_int_length : loaded_int_length;
-  assign next_cal_period = load_now ? cfg_cal_period : loaded_cal_period;
-  assign next_obs_state = load_now ? cfg_obs_state : loaded_obs_state;
-  assign next_cal_state = load_now ? cfg_cal_state : loaded_cal_state;
-  assign next_guard = load_now ? cfg_guard : loaded_guard;
+  assign next_run = load_now ? waiting_run : loaded_run;
+  assign next_int_length = load_now ? waiting_int_length : loaded_int_length;
+  assign next_cal_period = load_now ? waiting_cal_period : loaded_cal_period;
+  assign next_obs_state = load_now ? waiting_obs_state : loaded_obs_state;
+  assign next_cal_state = load_now ? waiting_cal_state : loaded_cal_state;
+  assign next_guard = load_now ? waiting_guard : loaded_guard;
 
   // schedule
   assign phase_step = {1'b0, phase} + 17'd1;

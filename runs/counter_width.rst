@@ -16,9 +16,9 @@ w = 8 14,331     35,116                       9,863
 ===== ========== ============================ ================
 
 Both chip figures were taken on commit a899f52 with the width passed down
-to the array. The array is now built at its own default width and
-instantiated with no parameter override, so the script no longer changes
-the array's width from the chip level.
+to the array. Today both levels take the width from one settings package,
+and the top's synthesis fails when the array's views were built at another
+width. The script sets the width in a copy of that package.
 
 w = 7 is the nearest to 31,000 and is the build's width. The array came
 out below its 14,000 estimate, and the rest of the chip above its 17,000,

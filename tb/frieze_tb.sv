@@ -569,9 +569,6 @@ module frieze_tb;
 
   path_state_t path_state = PATH_OFF;
   config_t loaded = '0;
-  config_t shadow = '0;
-  bit load_pending = 1'b0;
-  real load_time = 0.0;
   bit run_deadline_on = 1'b0;
   real run_deadline = 0.0;
   real run_request_time = 0.0;
@@ -603,13 +600,7 @@ module frieze_tb;
 
   function automatic void config_written();
     last_write_time = $realtime;
-    if (path_running()) begin
-      if (!load_pending && staging != loaded) begin
-        load_pending = 1'b1;
-        shadow = staging;
-        load_time = $realtime;
-      end
-    end else if (path_state == PATH_IDLE && staging.run && !run_deadline_on) begin
+    if (path_state == PATH_IDLE && staging.run && !run_deadline_on) begin
       run_deadline_on = 1'b1;
       run_request_time = $realtime;
       run_deadline = $realtime + LINK_LATENCY + 5.0 * rx_period + 4.0 * core_period;
@@ -695,7 +686,6 @@ module frieze_tb;
     run_deadline_on = 1'b0;
     after_restart = 1'b0;
     loaded = staging;
-    load_pending = 1'b0;
     schedule_phase = 0;
     cal = loaded.cal_period == 1;
     fe = {1'b1, cal ? loaded.cal_state : loaded.obs_state};
@@ -730,20 +720,16 @@ module frieze_tb;
     integrations_ended++;
     integration_number = (integration_number + 1) % 65536;
 
+    // the last value written applies at the first end of an integration that follows its write by
+    // 4 rx_clk cycles plus 4 core_clk cycles
     previous = loaded;
-    if (load_pending) begin
+    if (staging != loaded) begin
       real since;
-      since = edge_time[r] - load_time;
-      if (since >= 4.0 * rx_period + LINK_LATENCY) begin
-        loaded = shadow;
-        load_pending = 1'b0;
-      end else if (since >= 0.0)
+      since = edge_time[r] - last_write_time;
+      if (since >= 4.0 * rx_period + 4.0 * core_period + LINK_LATENCY)
+        loaded = staging;
+      else if (since >= 0.0)
         fail("bench_schedule", $sformatf("a register write ended %0.1f ns before the end of an integration", since));
-    end
-    if (!load_pending && staging != loaded) begin
-      load_pending = 1'b1;
-      shadow = staging;
-      load_time = edge_time[r];
     end
 
     if (!loaded.run) begin
@@ -792,7 +778,6 @@ module frieze_tb;
     after_restart = 1'b1;
     integration_number = 0;
     schedule_phase = 0;
-    load_pending = 1'b0;
     completed_edges.delete();
     run_deadline_on = staging.run;
     run_deadline = $realtime + LINK_LATENCY + 68.0 * core_period + 10.0 * rx_period;
@@ -923,8 +908,6 @@ module frieze_tb;
     path_state = PATH_OFF;
     staging = reset_config();
     loaded = staging;
-    shadow = staging;
-    load_pending = 1'b0;
     run_deadline_on = 1'b0;
     after_restart = 1'b0;
     integration_number = 0;

@@ -645,6 +645,9 @@
 
   task automatic test_config();
     int long_length;
+    int guard;
+    int first;
+    bit stopped;
     long_length = (65536 + DUMP_LENGTH - 1) / DUMP_LENGTH + random_range(0, 3);
     start_chip();
     write_config(run_config(MIN_INT_LENGTH, 0, 1, 0, 2));
@@ -653,17 +656,50 @@
     write_g_row(random_range(0, 31), 2000);
     write_g_row(random_range(32, 63), 2000);
 
+    // GUARD and then a new state in consecutive packets: both apply at the next end
+    guard = random_range(3, 9);
+    flush_uplink();
+    wait_mid_integration(300, 2500);
+    first = integrations_ended;
+    send_register(16'd3, 32'(guard));
+    send_register(16'd2, noise_schedule(run_config(MIN_INT_LENGTH, 0, 2, 0, guard)));
+    activity = "integration after GUARD and NOISE_SCHEDULE";
+    while (integrations_ended < first + 1)
+      #100.0;
+    repeat (2)
+      @(posedge rx_clk);
+    #1.0;
+    check(fe_ctrl == 3'b110, "consecutive_writes_state",
+          $sformatf("fe_ctrl %b two edges after the end of the integration in which both were written, expected 110",
+                    fe_ctrl));
+
+    // CONTROL 0 and then 1 in one integration: the run goes on
+    flush_uplink();
+    wait_mid_integration(300, 2500);
+    first = integrations_ended;
+    send_register(16'd0, {$urandom} & 32'hffff_fffe);
+    send_register(16'd0, {$urandom} | 32'h1);
+    stopped = 1'b0;
+    activity = "integration after CONTROL 0 and 1";
+    while (integrations_ended < first + 1 || path_state != PATH_INTEGRATE) begin
+      @(posedge rx_clk);
+      #1.0;
+      stopped |= fe_ctrl == 3'b000;
+    end
+    check(!stopped, "control_rewritten", "fe_ctrl fell to 000 after CONTROL was written 0 and then 1");
+    first = integrations_ended;
+
     // a state change and a length change, one per integration
     wait_mid_integration(1000, 1000);
     send_register(16'd2, noise_schedule(run_config(MIN_INT_LENGTH, 0, 3, 0, 2)));
-    while (integrations_ended < 1)
+    while (integrations_ended < first + 1)
       #100.0;
     wait_mid_integration(1000, 1000);
     send_register(16'd1, 32'hc300_0000 | (MIN_INT_LENGTH + 5));
-    while (integrations_ended < 2)
+    while (integrations_ended < first + 2)
       #100.0;
 
-    // writes while a load is pending: the first goes next, the last after it
+    // writes in one integration: the last value of each applies at its end
     wait_mid_integration(1500, 2500);
     send_register(16'd1, MIN_INT_LENGTH + 2);
     #5000.0;
@@ -671,8 +707,8 @@
     #5000.0;
     send_register(16'd1, MIN_INT_LENGTH + 4);
     write_gain_table(0, 0, 16);
-    activity = "integrations after the pending writes";
-    while (integrations_ended < 4)
+    activity = "integrations after the writes";
+    while (integrations_ended < first + 4)
       #100.0;
 
     // a restart while a load is pending
@@ -682,14 +718,14 @@
     #3000.0;
     send_command(16'd1, 1'b1);
     activity = "integration after the restart";
-    while (integrations_ended < 5)
+    while (integrations_ended < first + 5)
       #100.0;
 
     // an integration of at least 2^16 samples, so that normalization shifts
     wait_mid_integration(1000, 1000);
     send_register(16'd1, long_length);
     activity = "waiting for the long integration";
-    while (integrations_ended < 6)
+    while (integrations_ended < first + 6)
       #100.0;
 
     // a G-matrix row in every eighth of the matrix, imaged at the end of the long integration. The
@@ -703,7 +739,7 @@
     write_g_signs(56 + random_range(0, 7), last_record, 1'b1);
     stop_run();
     wait_frames();
-    check(last_record.dumps == long_length && vis_frames_checked == 7 && vis_words_unchecked == 0,
+    check(last_record.dumps == long_length && vis_frames_checked == first + 7 && vis_words_unchecked == 0,
           "long_integration", $sformatf("last integration of %0d dumps, %0d visibility frames, %0d values unchecked",
                                         last_record.dumps, vis_frames_checked, vis_words_unchecked));
     check(pixels_high > 0 && pixels_low > 0, "pixels_saturated",

@@ -241,3 +241,41 @@ def test_schedule_guard_and_restart():
     for sample in samples[:length + 6]:
         frames += chip.edge(sample)
     assert model.decode_frame(frames[0].data)['integration'] == 0
+
+
+def test_writes_in_one_integration_apply_together():
+    width = 7
+    dumps = model.int_length_bounds(width)[0]
+    length = dumps * 127
+    chip = model.Chip(width)
+    chip.gains = list(UNITY_GAINS)
+    for address, value in ((model.INT_LENGTH, dumps), (model.NOISE_SCHEDULE, 0x10000), (model.GUARD, 0)):
+        chip.receive(model.register_write(address, value))
+    chip.receive(model.register_write(model.CONTROL, 1))
+    for _ in range(3):
+        if not chip.running:
+            chip.edge(None)
+    assert chip.running and chip.fe_ctrl == 0b101
+    samples = iter(random_samples(4 * length, seed=11))
+
+    # GUARD and then a new state, both written mid-integration
+    for _ in range(length // 2):
+        chip.edge(next(samples))
+    chip.receive(model.register_write(model.GUARD, 4))
+    chip.receive(model.register_write(model.NOISE_SCHEDULE, 0x20000))
+    states = []
+    for _ in range(length):
+        chip.edge(next(samples))
+        states.append((chip.fe_ctrl, chip.word is None))
+    change = next(index for index, (fe_ctrl, _) in enumerate(states) if fe_ctrl != 0b101)
+    # the edge that ends the integration still pairs its last sample, then 1 + GUARD are discarded
+    assert states[change + 1:change + 7] == [(0b110, True)] * 5 + [(0b110, False)]
+
+    # CONTROL 0 and then 1 in one integration
+    chip.receive(model.register_write(model.CONTROL, 0))
+    chip.receive(model.register_write(model.CONTROL, 1))
+    fe_ctrl = []
+    for _ in range(length):
+        chip.edge(next(samples))
+        fe_ctrl.append(chip.fe_ctrl)
+    assert 0 not in fe_ctrl

@@ -29,6 +29,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export VERILOG_FILES = $(filter-out $(RTL_DIR)/corr_array.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 export VERILOG_INCLUDE_DIRS = $(RTL_DIR)
 export SYNTH_HDL_FRONTEND = slang
+# the hardened array's count width as its Liberty view declares it; elaboration fails when it is not
+# the top's, and when the view cannot be read
+export VERILOG_DEFINES = -D CORR_ARRAY_VIEW_WIDTH=$(shell python3 $(CURDIR)/scripts/array_view_width.py \
+  $(ARRAY_VIEWS)/corr_array_slow.lib)
 export SDC_FILE = $(CURDIR)/constraints/frieze_corr/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 export SYNTH_HIERARCHICAL = 1

@@ -11,7 +11,15 @@ sends both to the instrument computer. It is built in IHP SG13G2 at
 
 <img src="runs/frieze_corr_routed.png" width="420" alt="frieze_corr routed: pad ring, corr_array on the west, accumulator and table SRAMs in the middle column, eight G-matrix SRAMs on the east">
 
-**Status: not signed off.** `corr_array` is signed off: its routed block
+**Status: layout of the current RTL under way.** The RTL now completes
+each configuration load's handshake at once, and builds the array at the
+chip's counter width from one setting (`runs/config_load.rst`). This adds 62
+registers on the `rx_clk` side. That RTL has passed sign-off's bench, coverage and mutants, and the
+chip testbench at w = 8. It is being laid out as run 25. Until then the
+layout figures below are those of run 24, whose RTL (commit 52b4397) has
+the two faults.
+
+**Status of run 24: not signed off.** `corr_array` is signed off: its routed block
 (run 11, rebuilt byte for byte since) gives SIGNOFF PASS, drc and lvs on
 its GDS included, last in release 1.2. The routed top (run 24), in the
 sign-off of release 1.2, passes every check but one, and every own check of
@@ -149,7 +157,7 @@ SG13G2 kit at `$PDK_ROOT`.
 |---|---|
 | `make` | builds `corr_array` through routing and its GDS, writes its views, then the top and its GDS |
 | `make gds` | streams both levels, the top with its seal ring and fill |
-| `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench, coverage and mutants of both levels, the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan targets, scan chains of the placed levels, four-state reset on the synthesized netlists |
+| `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench, coverage and mutants of both levels, the chip testbench at w = 8 (`make check-width`), the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan targets, scan chains of the placed levels, four-state reset on the synthesized netlists |
 | `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers); `SIGNOFF_FLAGS=--release` for a release |
 | `make drc-extra` | sign-off's drc with the kit's extra rules on the top's GDS |
 | `make antenna-strict` | the kit's antenna deck, changed at run time to count a layer's metal only until a diode is joined, on the top's GDS (nets across the array's edge, which sign-off's `antenna` reads from an abstract without antenna values), judged by `scripts/antenna_ratios.py` |
