@@ -18,7 +18,7 @@ all tests were inlined into one process.
 Bench runs
 ----------
 
-Simulated times are each run's ``core_clk`` cycle count, at 8.68 ns, in the bench of the release 1.1 sign-off (commit 63d85c8).
+Simulated times are each run's ``core_clk`` cycle count, at 8.68 ns, in the bench of the release 1.1 sign-off (commit 63d85c8), and for ``test=config`` in the bench of commit d437317.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ Simulated times are each run's ``core_clk`` cycle count, at 8.68 ns, in the benc
      - 77 us
    * - ``test=config``
      - configuration loads: ``GUARD`` and a new state in consecutive packets (``consecutive_writes_state``), ``CONTROL`` written 0 and then 1 in one integration (``control_rewritten``), three writes in one integration, a restart with a load pending, a long integration
-     - 2.55 ms
+     - 2.85 ms
    * - ``test=schedule``
      - calibration schedule and its changes
      - 1.46 ms

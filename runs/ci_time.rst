@@ -209,3 +209,8 @@ running, passed in 373 s on 26 December.
 
 A fresh clone of commit 6be9d0a, with an empty HOME and nothing else
 running, passed in 373 s on 26 December.
+
+A fresh clone of commit d437317, with an empty HOME, passed in 601 s on
+26 December on a new machine, while the top's layout ran beside it on 8
+threads. It is the first to run the chip testbench at w = 8
+(``make check-width``).

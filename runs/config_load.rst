@@ -84,8 +84,18 @@ and the package left at 7 fails in Yosys's SystemVerilog front end::
 
   frieze_core.sv:146:5: error: $error encountered: corr_array counts 7 bits and the top 8
 
-At w = 7 the array's netlist is unchanged. The array built with the first
-mend gave run 11's final database again (md5 bbee2d54).
+Elaborating the top as its synthesis does, on the array's Liberty view of
+run 11, with ``CORR_ARRAY_VIEW_WIDTH`` set to 8 in place of the 7 that the
+script reads from that view, fails in the same way::
+
+  rtl/frieze_core.sv:150:5: error: $error encountered: the hardened corr_array counts 8 bits and the top 7
+
+The script itself exits with an error, and the define is then left empty,
+on a Liberty file without a ``count_value`` bus.
+
+At w = 7 the array's netlist is unchanged. The array was built from
+nothing on this machine with the first mend and again with the package,
+and both builds gave run 11's final database (md5 bbee2d54).
 
 ``make check-width`` runs the chip testbench on the RTL at w = 8
 (``scripts/bench_width.sh``, runs ``workload`` and ``config``), in a copy

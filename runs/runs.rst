@@ -62,6 +62,11 @@ run level       RTL       stage     WNS ns  TNS ns     hold ns  DRC   overflow  
 22  frieze_corr 52b4397   final     +0.410  0          +0.051   0     0                              0.651 mm2, flat 50.0%
 23  frieze_corr 52b4397   final     +0.307  0          +0.057   0     0                              0.637 mm2, flat 49.75%
 24  frieze_corr 52b4397   final     +0.304  0          +0.050   0     0                              0.637 mm2, flat 49.75%
+25  corr_array  d437317   final     +1.922  0          +0.077   0     0                              0.508 mm2, 62% of block
+25  frieze_corr d437317   placed    +0.021  0          -0.626   n/a   not run                        0.572 mm2
+25  frieze_corr d437317   cts       +0.108  0          +0.120   n/a   not run                        0.630 mm2
+25  frieze_corr d437317   grt       -0.409  n/r        +0.119   n/a   0 (GRT, 9.09% used)            0.655 mm2
+25  frieze_corr d437317   final     +0.396  0          +0.060   0     0                              0.643 mm2, flat 49.87%
 === =========== ========= ========= ======= ========== ======== ===== ============================== ======================
 
 "working" is the RTL of the working tree after 9bb01f0, with the array and
@@ -172,6 +177,15 @@ bit 27 of the G-matrix write data to 1.059 ns of slew at SRAMs 4 and 5,
 against 0.595 ns. Run 24 runs the electrical session twice, and its
 sign-off (release 1.2) passes every check but the ``routing`` tool row.
 
+Run 25 is the RTL of commit d437317, in which a configuration load
+completes at once and the counter width is set in one package
+(``config_load.rst``), laid out from nothing on a new machine with the flow
+of run 24. The array came out byte for byte as run 11 (its row repeats run
+11's sign-off). The top's placed, tree and global-route rows are from the
+flow's SDC, whose worst paths there are scan paths that sign-off's modes
+time at 40 ns or not at all, and its final row is sign-off's. Sign-off
+passes every check but the ``routing`` tool row (``top_run25.rst``).
+
 Release 1.0 (``release.rst``) rebuilt both levels from a clean clone to
 the same databases byte for byte and ran ``make signoff`` with
 ``--release`` on commit c39a10d: the array passes, and the top fails only
@@ -186,7 +200,8 @@ on its GDS in ``make drc-extra``, and later on run 24's GDS of release
 22's databases once more and gave the same verdicts (``release.rst``,
 "Rebuild on a second new machine").
 
-Records: ``release.rst`` (releases 1.0 to 1.2, extra DRC rules),
+Records: ``top_run25.rst`` and ``config_load.rst`` (run 25),
+``release.rst`` (releases 1.0 to 1.2, extra DRC rules),
 ``eco_ties.rst`` (runs 23 and 24),
 ``eco_parasitics.rst`` (runs 21 and 22), ``receiver_capture.rst`` (runs 19
 and 20), ``placement_first.rst`` (runs 1 to 4), ``placement_density.rst``

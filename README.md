@@ -11,24 +11,22 @@ sends both to the instrument computer. It is built in IHP SG13G2 at
 
 <img src="runs/frieze_corr_routed.png" width="420" alt="frieze_corr routed: pad ring, corr_array on the west, accumulator and table SRAMs in the middle column, eight G-matrix SRAMs on the east">
 
-**Status: layout of the current RTL under way.** The RTL now completes
-each configuration load's handshake at once, and builds the array at the
-chip's counter width from one setting (`runs/config_load.rst`). This adds 62
-registers on the `rx_clk` side. That RTL has passed sign-off's bench, coverage and mutants, and the
-chip testbench at w = 8. It is being laid out as run 25. Until then the
-layout figures below are those of run 24, whose RTL (commit 52b4397) has
-the two faults.
+**Status: not signed off.** The chip of the current RTL is run 25
+(commit d437317), in which each configuration load completes its handshake
+at once and the array is built at the chip's counter width from one setting
+(`runs/config_load.rst`). `corr_array` is signed off: run 25 rebuilt it
+byte for byte as run 11, and its sign-off gives SIGNOFF PASS, drc and lvs
+on its GDS included. The routed top of run 25 passes every sign-off check
+but one, and every own check of the routed chip (`runs/top_run25.rst`).
+The open item is sign-off's `routing` check, which counts the 48 signal
+ports as signal wiring above TopMetal1, because their pins are the kit's
+bond pads on TopMetal2. That is a fault of the check, listed as a 'tool:'
+row in `signoff/pending`. `scripts/signal_layers.py` stands in for it and
+finds no routed signal wire above TopMetal1. Only SIGNOFF PASS is signed
+off, so the chip is not signed off while that row stands.
 
-**Status of run 24: not signed off.** `corr_array` is signed off: its routed block
-(run 11, rebuilt byte for byte since) gives SIGNOFF PASS, drc and lvs on
-its GDS included, last in release 1.2. The routed top (run 24), in the
-sign-off of release 1.2, passes every check but one, and every own check of
-the routed chip. The open item is sign-off's `routing` check, which counts
-the 48 signal ports as signal wiring above TopMetal1, because their pins
-are the kit's bond pads on TopMetal2. That is a fault of the check, listed as a 'tool:' row in
-`signoff/pending`. `scripts/signal_layers.py` stands in for it and finds
-no routed signal wire above TopMetal1. Only SIGNOFF PASS is signed off, so
-the chip is not signed off while that row stands.
+The ECO stage (`flow/frieze_corr/eco.tcl`) is part of `make` and ran on
+run 25 as on run 24, so no script or patch of an earlier ECO is set aside.
 
 Releases (`runs/release.rst`):
 
@@ -42,14 +40,17 @@ Releases (`runs/release.rst`):
 | (run 23) | 19c6e9b | the ECO's new tie session, built from nothing in a clean clone with `--release`: sign-off failed `electrical` on two SRAM pins besides `routing` and `record` (`runs/eco_ties.rst`) |
 | 1.2 | 3ae3fc5 | run 24 (a second electrical session): `corr_array` SIGNOFF PASS; for the top every check but `routing`, every own check passing, flat utilization 49.75% with the antenna diodes counted; the ECO, final stage, top GDS and sign-offs ran in a clean clone on run 23's build folder (1 h 56 min) |
 | after 1.2 | 8d00efd, 27f9369, 19e52ba | sign-off's drc with the kit's extra rules passes on release 1.2's GDS of run 24 (`make drc-extra`, 3 h 12 min with 8 threads on an idle machine), where the array is a black box, and on the array's own GDS of 1.2 (862 rules, 425 s); the `routing` check, tried twenty-seven times on run 24's database from 18:41 UTC on 25 December to 06:56 UTC on 26 December (the last from 19e52ba; each try's commit is in `runs/release.rst`), counts the same 48 bond-pad ports |
+| (run 25) | d437317 | the RTL with the configuration load and counter width mended, built from nothing on a new machine by `make gds` (2 h 33 min; the array byte for byte as run 11), then sign-off with `--record`: `corr_array` SIGNOFF PASS, the top SIGNOFF OPEN on `routing` alone (the same 48 bond-pad ports), every own check passing (`runs/top_run25.rst`) |
 
 CI runs `make check` (`.ci/run`). It runs sign-off's lock, design, bench,
 coverage and mutants of both levels (the array's coverage and mutants run
 the array testbench as well) beside the flow through placement, early
 sign-off of both levels, the floorplan check, a trace of the scan chains
-as stitched in the placed levels (`scripts/scan_chains.sh`) and the
-four-state check. A fresh clone of commit b4a115b with an empty HOME
-passed in 368 s with nothing else running. Earlier fresh clones and the
+as stitched in the placed levels (`scripts/scan_chains.sh`), the
+four-state check and the chip testbench at w = 8 (`make check-width`). A
+fresh clone of commit b4a115b with an empty HOME passed in 368 s with
+nothing else running, and one of commit d437317 in 601 s beside a layout
+run on 8 threads. Earlier fresh clones and the
 landings' own reports, from 374 to 1,061 s since the flow's metrics
 reports were left out of CI and up to 1,455 s before, are in
 `runs/ci_time.rst`.
@@ -58,40 +59,39 @@ reports were left out of CI and up to 1,455 s before, are in
 
 Slow corner (1.08 V, 125 C, 5% OCV, sign-off's extraction at 1.12 times
 the rules' capacitance) unless named otherwise. "Sign-off" is a
-`signoff run` on the named run's database. Run 24 is the RTL of commit
-52b4397 with the flow of commit 581931e (`runs/eco_ties.rst`), and its
-sign-off is that of release 1.2 (commit 3ae3fc5). Run 22, the route that
-run 24's ECO starts from, has the flow of commit 62c5b16. The bench figures
-are from the chip bench of commit 63d85c8, unchanged since, run by sign-off
-on the databases of runs 22 and 24.
+`signoff run` on the named run's database. Run 25 is the RTL and flow of
+commit d437317, and its sign-off ran on that commit's tree with
+`--record` (`runs/top_run25.rst`). The bench figures are from the chip
+bench of the same commit, run by sign-off on the RTL and on run 25's
+netlists. The array is run 11 (commit ce27e0e), rebuilt byte for byte.
 
 | target | specification | measured | where | commit |
 |---|---|---|---|---|
-| core clock, corr_array | 8.68 ns, setup uncertainty 250 ps | +1.922 ns setup, +0.077 ns hold (fast); SIGNOFF PASS | run 11, `runs/signoff.csv` | ce27e0e |
-| core clock, chip (functional mode) | 8.68 ns; hold at slow and fast | setup +0.304 ns (`accumulating_bank` to the readout unit's `write_data[27]`); hold +0.080 ns (fast) | run 24, sign-off of release 1.2 | 581931e |
-| flat timing across both levels | slow and fast | slow setup +0.553 ns, hold +0.211; fast setup +1.247, hold +0.048 (the flow's nominal extraction) | `runs/flat_timing_slow.rpt`, `runs/flat_timing_fast.rpt`, run 24 | 581931e |
-| test modes (shift, capture) | 40 ns; shift ports at 40%, capture ports by the test protocol | shift setup +3.01 ns, capture +10.41 ns (+10.16 at fast); hold +0.050 ns (fast, both modes) | run 24, sign-off | 581931e |
-| port budgets and skew | rx 1.0/5.5 ns, uplink 1.5/15 ns, downlink 7/1 ns into 10 pF, fe_ctrl 13 ns | met in every mode; port skew at most 0.946 ns (shift, against 1.2); the 35 receiver port registers are listed as clocked apart for pin timing | run 24, sign-off `sdc`, `clocks` | 581931e |
-| receiver pad paths | one hold delay cell on each I bit, none on Q (plan, "Receiver capture clocking") | 16 delay cells, one on each I bit for the pad's slow fall arc (run 18: 363) | `scripts/pad_path_cells.tcl`, run 24 | 581931e |
-| clock slew | 150 ps at typical | 134 ps | run 24, sign-off `clocks` | 581931e |
-| electrical | Liberty's and the SDC's limits | pass at every corner and mode (run 23: two SRAM pins over, `runs/eco_ties.rst`) | run 24, sign-off `electrical` | 581931e |
-| sample latency | at most 5 rx cycles, equal for all elements | 4.24 rx cycles (snapshot run), 4.00 to 4.33 over all 78 snapshots, RTL and routed netlist | bench `test=snapshot`, sign-off gatesim, runs 22 and 24 | 63d85c8 |
-| readout latency | at most 8 core cycles | 7, RTL and routed netlist | bench `test=workload`, sign-off gatesim, runs 22 and 24 | 63d85c8 |
-| readout time | at most 300 core cycles | 295 | bench `test=workload` | 63d85c8 |
-| image time | 8,192 core cycles | 8,192 | bench `test=workload` | 63d85c8 |
-| utilization | 50%, flat, every standard cell but fill and decap | 49.75% (cells 0.637 + 0.508 mm2 with the antenna diodes, SRAM 1.601 mm2, core 5.519 mm2; run 22: 50.003%); sign-off, which counts the array at its outline, 55.8% | `scripts/check_floorplan.py`, sign-off `placement`, run 24 | 581931e |
-| outline | die 3,380 by 2,800 um | 9.464 mm2 | sign-off, run 24 | 581931e |
-| cells | about 31,000 (sign-off's planned sizes 34,000 top and 28,000 array, at most 1.5 times each) | 29,470 top and 19,708 array at synthesis; 27,449 logic cells at the top | sign-off `size`, run 24 | 581931e |
-| static IR drop | 3% per rail (2% top, 1% array) | array 0.04%; top 0.49%, fed from the six supply pad pairs | sign-off `ir`, run 24 | 581931e |
-| power | typical corner, workload activity | 82.0 mW, of which the array 18.6 mW by its own run (its Liberty view, an estimate) | sign-off `power`, run 24, workload of the bench of 63d85c8 | 581931e |
-| layers | signals Metal1 to TopMetal1, TopMetal2 power only | no routed signal wire above TopMetal1 (top) or Metal5 (array); sign-off's `routing` counts the bond pads (tool row) | `scripts/signal_layers.py`, run 24 | 581931e |
-| scan | four chains, full scan, clock gating | four chains of 2,373 to 2,375 cycles through the array, shifted on the routed netlists; membership and balance also traced on the placed levels in CI | `scripts/scan_shift.sh`, run 24; `scripts/scan_chains.sh` | 581931e |
-| four-state reset | no control output unknown after reset | pass on the routed netlists | `scripts/four_state.sh`, run 24 | 581931e |
-| bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL (`doc/verification.rst`), and on the synthesized and routed netlists from three random starts and from all ones | sign-off `bench`, `gatesim`, releases 1.1 and 1.2 | 63d85c8 |
-| mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20 (63d85c8); array 28 of 30 and 18 of 20 by the chip testbench, 29 and 19 with the array testbench (`runs/array_testbench.rst`); the same in the rebuild of 263e615 and in release 1.2 | sign-off `mutants` | 63d85c8, 3ae3fc5 |
-| coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | 63d85c8 |
-| GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules pass on run 24's GDS with the array as a black box (863 rules, no counted marker) and on the array's own GDS (862 rules) | sign-off `drc`, `lvs`, run 24; `make drc-extra` and the array's drc alone on the GDS of release 1.2 (`runs/release.rst`, "Later checks of run 24") | 581931e |
-| antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 12 gates at cumulative ratios of 200.2 to 204.4, within its allowance of 220 (run 22: the same 10 without the two at 200.2) | sign-off `antenna`, run 24; the stricter deck on release 1.2's GDS (`runs/antenna_strict.rst`) | 581931e |
+| core clock, corr_array | 8.68 ns, setup uncertainty 250 ps | +1.922 ns setup, +0.077 ns hold (fast); SIGNOFF PASS | run 11, sign-off of run 25 | ce27e0e, d437317 |
+| core clock, chip (functional mode) | 8.68 ns; hold at slow and fast | setup +0.396 ns (the downlink framer's `byte_index[0]` to `byte_next[3]`); hold +0.066 ns (fast) | run 25, sign-off | d437317 |
+| flat timing across both levels | slow and fast | slow setup +0.715 ns, hold +0.207; fast setup +1.257, hold +0.047 (the flow's nominal extraction) | `runs/flat_timing_slow.rpt`, `runs/flat_timing_fast.rpt`, run 25 | d437317 |
+| test modes (shift, capture) | 40 ns; shift ports at 40%, capture ports by the test protocol | shift setup +4.09 ns, capture +10.37 ns (+10.14 at fast); hold +0.060 ns (fast, both modes) | run 25, sign-off | d437317 |
+| port budgets and skew | rx 1.0/5.5 ns, uplink 1.5/15 ns, downlink 7/1 ns into 10 pF, fe_ctrl 13 ns | met in every mode; port skew at most 0.994 ns (shift, against 1.2); the 35 receiver port registers are listed as clocked apart for pin timing | run 25, sign-off `sdc`, `clocks` | d437317 |
+| receiver pad paths | one hold delay cell on each I bit, none on Q (plan, "Receiver capture clocking") | not as planned: 22 cells, one on each I bit and one on each Q bit of 10 to 15, which the ECO's functional hold repair added (run 24: 16) | `scripts/pad_path_cells.tcl`, run 25 | d437317 |
+| clock slew | 150 ps at typical | 142 ps | run 25, sign-off `clocks` | d437317 |
+| electrical | Liberty's and the SDC's limits | pass at every corner and mode | run 25, sign-off `electrical` | d437317 |
+| sample latency | at most 5 rx cycles, equal for all elements | 4.24 rx cycles (snapshot run), 4.00 to 4.33 over all 78 snapshots, RTL and routed netlist | bench `test=snapshot`, sign-off gatesim, run 25 | d437317 |
+| readout latency | at most 8 core cycles | 7, RTL and routed netlist | bench `test=workload`, sign-off gatesim, run 25 | d437317 |
+| readout time | at most 300 core cycles | 295 | bench `test=workload` | d437317 |
+| image time | 8,192 core cycles | 8,192 | bench `test=workload` | d437317 |
+| utilization | 50%, flat, every standard cell but fill and decap | 49.87% (cells 0.643 + 0.508 mm2 with the antenna diodes, SRAM 1.601 mm2, core 5.519 mm2); sign-off, which counts the array at its outline, 55.9% | `scripts/check_floorplan.py`, sign-off `placement`, run 25 | d437317 |
+| outline | die 3,380 by 2,800 um | 9.464 mm2 | sign-off, run 25 | d437317 |
+| cells | about 31,000 (sign-off's planned sizes 34,000 top and 28,000 array, at most 1.5 times each) | 29,651 top and 19,708 array at synthesis; 27,621 logic cells at the top | sign-off `size`, run 25 | d437317 |
+| static IR drop | 3% per rail (2% top, 1% array) | array 0.04%; top 0.55%, fed from the six supply pad pairs | sign-off `ir`, run 25 | d437317 |
+| power | typical corner, workload activity | 82.5 mW, of which the array 18.6 mW by its own run (its Liberty view, an estimate) | sign-off `power`, run 25 | d437317 |
+| layers | signals Metal1 to TopMetal1, TopMetal2 power only | no routed signal wire above TopMetal1 (top) or Metal5 (array); sign-off's `routing` counts the bond pads (tool row) | `scripts/signal_layers.py`, run 25 | d437317 |
+| scan | four chains, full scan, clock gating | four chains of 2,389 to 2,390 cycles through the array, shifted on the routed netlists; membership and balance also traced on the placed levels in CI | `scripts/scan_shift.sh`, run 25; `scripts/scan_chains.sh` | d437317 |
+| four-state reset | no control output unknown after reset | pass on the routed netlists | `scripts/four_state.sh`, run 25 | d437317 |
+| bench | every reset alone, in traffic, at its minimum length | 12 runs pass on the RTL (`doc/verification.rst`), and on the synthesized and routed netlists from three random starts and from all ones; `workload` and `config` also pass at w = 8 | sign-off `bench`, `gatesim`, run 25; `make check-width` | d437317 |
+| mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20; array 28 of 30 and 18 of 20 by the chip testbench, 29 and 19 with the array testbench (`runs/array_testbench.rst`) | sign-off `mutants`, run 25 | d437317 |
+| coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | d437317 |
+| GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules were last run on run 24's GDS, with the array as a black box (863 rules, no counted marker), and on the array's own GDS (862 rules), and not on run 25's | sign-off `drc`, `lvs`, run 25; `make drc-extra` on release 1.2 (`runs/release.rst`, "Later checks of run 24") | d437317 |
+| antennas | the kit's rules | sign-off `antenna` passes; the stricter deck found 12 gates at cumulative ratios of 200.2 to 204.4 on run 24, within its allowance of 220; its run on run 25's GDS had not ended at this commit | sign-off `antenna`, run 25; `runs/antenna_strict.rst` | d437317 |
 
 ## Closed and open
 
@@ -109,6 +109,11 @@ scripted ECO stage on the routed top that shares the SRAMs' tie cells and
 repairs on sign-off's own parasitics, seal
 ring and fill, `corr_array` signed off, every figure of the top's sign-off,
 the hand-off views (`make views`) and the bus plan (`doc/bus_plan.rst`).
+Run 25 lays out the two RTL mends: a configuration load now completes its
+handshake at once, so every write reaches the first integration boundary
+that the interface allows, and the counter width is set once for both
+levels, with synthesis failing when the array's views differ
+(`runs/config_load.rst`).
 
 Open, in `signoff/pending`: the `routing` check's count of the bond pads,
 a 'tool:' row for which `scripts/signal_layers.py` stands in. Nothing else
@@ -117,12 +122,20 @@ still to be checked against the previous correlator's pinout, and the
 other points that integration must know are listed in
 `doc/integration.rst` ("Open items").
 
+Not as planned in run 25: the Q registers of `rx_sample` bits 10 to 15
+each have a hold delay cell, which the ECO's functional session added at
+the slow corner, where the plan derives none on a Q bit. Every port budget
+and hold passes with them. The capture tree's later arrival at those six
+registers was not traced further (`runs/top_run25.rst`). The kit's extra
+DRC rules were not run on run 25's GDS.
+
 Listed weaknesses, within their limits: the stricter antenna deck
 (`make antenna-strict`) finds twelve gates on run 24's GDS at cumulative
 ratios of 200.2 to 204.4 against the kit's 200, within the allowance of
 220. Six are the
 write-data inputs of G-matrix SRAMs 0 to 2 on two nets, which should get a
-diode beside the SRAM pins if the top is routed again. Sign-off's
+diode beside the SRAM pins if the top is routed again. Run 25 routed the
+top again with no change but the two RTL mends, so it has no such diode. Sign-off's
 `antenna` (`check_antennas`) reads 194.3 and 191.5 on them: it counts the
 routed wires only, and both figures fall 10.2 points short of the deck's,
 about the metal that the SRAM's LEF declares inside each pin
