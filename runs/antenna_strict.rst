@@ -133,3 +133,30 @@ The two new gates are the input of ``load_slew8961``, a ``sg13g2_buf_1``
 that the ECO's electrical session put beside G-matrix SRAM 2 (net
 ``net8959``), at 200.2 on Metal3. Every gate stays within the allowance of
 220, so the check passes.
+
+Run 25
+------
+
+On run 25's GDS (md5 a14eb0c6), ``make antenna-strict`` in deep mode on 4
+threads, beside the top's sign-off, from 18:02 to 19:15 UTC on 26 December,
+marked 14 gates::
+
+  build/antenna_strict/antenna.lyrdb: 31 rules, 14 gates at or over the kit's ratio of 200
+    allowed   218.4 Ant.b_Metal2 gate (1581.19,1514.635;1581.19,1515.62;1581.32,1515.62;1581.32,1514.635)
+    allowed   218.4 Ant.b_Metal2 gate (1581.19,1516.66;1581.19,1517.22;1581.32,1517.22;1581.32,1516.66)
+    allowed   203.6 Ant.b_Metal3 gate (2842.235,2252.05;2842.235,2252.61;2842.365,2252.61;2842.365,2252.05)
+    allowed   203.6 Ant.b_Metal3 gate (2842.235,2253.65;2842.235,2254.635;2842.365,2254.635;2842.365,2253.65)
+    allowed   202.2 Ant.b_Metal3 gate (2819.755,2252.05;2819.755,2252.61;2819.885,2252.61;2819.885,2252.05)
+    allowed   202.2 Ant.b_Metal3 gate (2819.755,2253.65;2819.755,2254.635;2819.885,2254.635;2819.885,2253.65)
+    allowed   200.5 Ant.b_Metal5 gate (2311.035,680.635;...) and three more at 200.5
+    allowed   200.4 Ant.b_Metal4 gate (69.07,1149.71;...) and three more at 200.3 and 200.4
+  PASS: no gate over a metal ratio of 220
+
+The four array gates are run 24's, in the array's own coordinates. The
+others lie inside SRAM outlines, so they are SRAM input pins: the pair at
+218.4 on Metal2 in accumulator SRAM bank 0 (``u_core/u_readout/u_bank0``),
+two pairs at 202.2 and 203.6 on Metal3 in G-matrix SRAM 7, and four gates
+at 200.5 on Metal5 in G-matrix SRAM 1. The nets were not traced to their
+pins in this run. Every gate stays within the allowance of 220, so the
+check passes, but the bank 0 pair has 1.6 points to spare, and run 24's
+pairs on G-matrix SRAMs 0 to 2 moved with the new route.

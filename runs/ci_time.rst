@@ -214,3 +214,6 @@ A fresh clone of commit d437317, with an empty HOME, passed in 601 s on
 26 December on a new machine, while the top's layout ran beside it on 8
 threads. It is the first to run the chip testbench at w = 8
 (``make check-width``).
+
+A fresh clone of commit d0e50cd, with an empty HOME, passed in 726 s on
+26 December, beside the stricter antenna deck on 4 threads.

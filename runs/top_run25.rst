@@ -101,8 +101,18 @@ own, which the ECO's functional session added::
   [INFO RSZ-0046] Found 6 endpoints with hold violations.
   [INFO RSZ-0032] Inserted 6 hold buffers.
 
-So the capture tree reached those six Q registers later than the plan's
-estimate, and their pad-to-register hold at the slow corner fell below the
-session's 0.05 ns margin. Every port budget and hold still passes in every
-mode. The plan's "none on Q" is not met in this run, and the cause in the
-capture tree was not traced further in this session.
+An OpenSTA run on the final database with sign-off's slow SPEF and the
+functional SDC, clocks propagated, shows the cause. The capture tree's
+leaf 2 reaches ``quadrature[14]`` at 1.50 ns, against 1.27 ns from leaf 0
+at ``quadrature[3]``, while both pads deliver their rising bit at 1.32 ns.
+The new cell (0.54 ns) leaves ``quadrature[14]`` 0.53 ns of hold slack, so
+without it that register would miss hold by about 0.01 ns, as the
+session's summary read. Every port budget and hold passes in every mode
+with the cells. The plan's "none on Q" is not met in this run. Moving
+those registers nearer leaf 2, or giving leaf 2 less wire, would need a
+new layout run, which was not made.
+
+The stricter antenna deck (``make antenna-strict``) passes on run 25's
+GDS, with 14 gates from 200.3 to 218.4 against its allowance of 220
+(``antenna_strict.rst``, "Run 25"). The kit's extra DRC rules were not run
+on it.

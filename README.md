@@ -91,7 +91,7 @@ netlists. The array is run 11 (commit ce27e0e), rebuilt byte for byte.
 | mutants | sign-off's bars (85% of 30, 70% of 20 in control) | top 26 of 30 (86.7%) and 16 of 20; array 28 of 30 and 18 of 20 by the chip testbench, 29 and 19 with the array testbench (`runs/array_testbench.rst`) | sign-off `mutants`, run 25 | d437317 |
 | coverage | sign-off's bars | pass (top and array) | sign-off `coverage` | d437317 |
 | GDS | seal ring and fill, no DRC or LVS error | drc (main rules) and lvs pass at both levels, and the density rules over the whole chip at the top; the kit's extra rules were last run on run 24's GDS, with the array as a black box (863 rules, no counted marker), and on the array's own GDS (862 rules), and not on run 25's | sign-off `drc`, `lvs`, run 25; `make drc-extra` on release 1.2 (`runs/release.rst`, "Later checks of run 24") | d437317 |
-| antennas | the kit's rules | sign-off `antenna` passes; the stricter deck found 12 gates at cumulative ratios of 200.2 to 204.4 on run 24, within its allowance of 220; its run on run 25's GDS had not ended at this commit | sign-off `antenna`, run 25; `runs/antenna_strict.rst` | d437317 |
+| antennas | the kit's rules | sign-off `antenna` passes; the stricter deck finds 14 gates at cumulative ratios of 200.3 to 218.4, within its allowance of 220 (run 24: 12 gates, 200.2 to 204.4) | sign-off `antenna`, run 25; `make antenna-strict` on run 25's GDS (`runs/antenna_strict.rst`) | d437317 |
 
 ## Closed and open
 
@@ -124,26 +124,24 @@ other points that integration must know are listed in
 
 Not as planned in run 25: the Q registers of `rx_sample` bits 10 to 15
 each have a hold delay cell, which the ECO's functional session added at
-the slow corner, where the plan derives none on a Q bit. Every port budget
-and hold passes with them. The capture tree's later arrival at those six
-registers was not traced further (`runs/top_run25.rst`). The kit's extra
+the slow corner, where the plan derives none on a Q bit. The capture tree
+reaches the Q register of bit 14 0.23 ns later than that of bit 3, and
+without its cell bit 14 would miss hold by about 0.01 ns. Every port budget and hold
+passes with them (`runs/top_run25.rst`). The kit's extra
 DRC rules were not run on run 25's GDS.
 
 Listed weaknesses, within their limits: the stricter antenna deck
-(`make antenna-strict`) finds twelve gates on run 24's GDS at cumulative
-ratios of 200.2 to 204.4 against the kit's 200, within the allowance of
-220. Six are the
-write-data inputs of G-matrix SRAMs 0 to 2 on two nets, which should get a
-diode beside the SRAM pins if the top is routed again. Run 25 routed the
-top again with no change but the two RTL mends, so it has no such diode. Sign-off's
-`antenna` (`check_antennas`) reads 194.3 and 191.5 on them: it counts the
-routed wires only, and both figures fall 10.2 points short of the deck's,
-about the metal that the SRAM's LEF declares inside each pin
-(`scripts/antenna_nets.tcl`). The other four are inside the
-array, on one net from the sample trunk to rows 12 and 13, reported by the
-deck's deep mode in the array's own coordinates. The last two, at 200.2,
-are the input of a repair buffer that the ECO put beside G-matrix SRAM 2
-(`runs/antenna_strict.rst`).
+(`make antenna-strict`) finds 14 gates on run 25's GDS at cumulative
+ratios of 200.3 to 218.4 against the kit's 200, within the allowance of
+220. The worst pair, at 218.4 on Metal2, is an input pin of accumulator
+SRAM bank 0 and has 1.6 points to spare. Four more pairs are SRAM inputs of
+G-matrix SRAMs 7 (202.2 and 203.6) and 1 (200.5), and four gates are
+inside the array on its trunk net (200.3 and 200.4), as in run 24. Run 24
+had six such SRAM gates on G-matrix SRAMs 0 to 2, which the record said
+should get a diode beside the SRAM pins if the top were routed again. Run
+25 routed the top again with no change but the two RTL mends, so no such
+diode was added, and the nets of run 25's SRAM gates were not traced to
+their pins (`runs/antenna_strict.rst`). Sign-off's `antenna` passes.
 
 Closed in release 1.2: the flat utilization, which counts the router's
 antenna diodes as the plan defines it, reads 49.75% after the ECO's new
@@ -171,6 +169,7 @@ SG13G2 kit at `$PDK_ROOT`.
 | `make` | builds `corr_array` through routing and its GDS, writes its views, then the top and its GDS |
 | `make gds` | streams both levels, the top with its seal ring and fill |
 | `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench, coverage and mutants of both levels, the chip testbench at w = 8 (`make check-width`), the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan targets, scan chains of the placed levels, four-state reset on the synthesized netlists |
+| `make check-width` | the chip testbench's `workload` and `config` runs on the RTL at w = 8, in a copy of the sources with the settings package set to 8 (`scripts/bench_width.sh`) |
 | `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers); `SIGNOFF_FLAGS=--release` for a release |
 | `make drc-extra` | sign-off's drc with the kit's extra rules on the top's GDS |
 | `make antenna-strict` | the kit's antenna deck, changed at run time to count a layer's metal only until a diode is joined, on the top's GDS (nets across the array's edge, which sign-off's `antenna` reads from an abstract without antenna values), judged by `scripts/antenna_ratios.py` |
