@@ -217,3 +217,8 @@ threads. It is the first to run the chip testbench at w = 8
 
 A fresh clone of commit d0e50cd, with an empty HOME, passed in 726 s on
 26 December, beside the stricter antenna deck on 4 threads.
+
+A fresh clone of commit 82a8d1d, with an empty HOME and nothing else
+running, passed in 726 s on 26 December. On this machine the checks take
+longer than the 368 to 410 s of the earlier ones, and ``make check-width``
+(a Verilator build and two runs) is new in them.
