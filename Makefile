@@ -238,7 +238,7 @@ SIGNOFF_CI = build/signoff_ci
 SIGNOFF_CORES ?= 8
 
 .PHONY: check check-flow check-model check-width check-bench check-bench-top check-bench-array check-placed check-placed-array check-placed-top check-placed-top-layout check-floorplan \
-  check-chains check-four-state signoff
+  check-chains check-grid-topmetal2 check-four-state signoff
 # the top is placed on views of the placed array, as CI does; a later plain make rebuilds it on the
 # routed array's views
 check:
@@ -253,10 +253,11 @@ ARRAY_BENCH_CORES ?= 3
 
 check-flow:
 	$(MAKE) -j 3 --output-sync=target check-model check-width check-four-state check-placed check-floorplan \
-	  check-chains SKIP_REPORT_METRICS=1
+	  check-chains check-grid-topmetal2 SKIP_REPORT_METRICS=1
 
 check-model:
-	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_view_corners.py tests/test_antenna_ratios.py
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_view_corners.py tests/test_antenna_ratios.py \
+	  tests/test_topmetal2_rules.py
 
 # the chip testbench on the RTL at w = 8, the width that the requirements plan, besides the built 7
 check-width:
@@ -295,6 +296,12 @@ check-floorplan: place
 check-chains: place
 	scripts/scan_chains.sh build/frieze_corr/placed.odb build/corr_array/placed.odb
 
+# the top's supply grid on TopMetal2 against the kit's TM2.bR (drc-topmetal2 checks the whole GDS)
+check-grid-topmetal2: place
+	SUPPLY_ODB=build/frieze_corr/placed.odb SUPPLY_BOXES=build/frieze_corr/supply_topmetal2.txt \
+	  openroad -no_init -exit scripts/supply_topmetal2.tcl
+	python3 scripts/topmetal2_rules.py build/frieze_corr/supply_topmetal2.txt frieze_corr
+
 check-four-state: synth
 	scripts/four_state.sh build/frieze_corr/synth.v build/corr_array/synth.v
 
@@ -324,7 +331,7 @@ signoff: gds
 	status=0; \
 	signoff run signoff/corr_array.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/frieze_corr.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k check-routed || status=1; \
+	$(MAKE) -k check-routed drc-topmetal2 || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules, which sign-off leaves out at a release of a die this size, run on the
@@ -336,6 +343,13 @@ drc-extra: gds
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/frieze_corr.toml > $(EXTRA_RULES)/frieze_corr.toml
 	grep -q '^extra_rules = true$$' $(EXTRA_RULES)/frieze_corr.toml
 	signoff run $(EXTRA_RULES)/frieze_corr.toml --only drc -j $(SIGNOFF_CORES) --out $(EXTRA_RULES)/run
+
+# TopMetal2 space beside wide lines (the kit's TM2.bR) on the top's GDS. Sign-off's drc runs the
+# kit's deck, whose separation against the wide parts finds no two wide lines side by side, such
+# as the lines of the core ring; scripts/topmetal2_rules.py measures the rule as the deck states it.
+.PHONY: drc-topmetal2
+drc-topmetal2: gds
+	python3 scripts/topmetal2_rules.py $(FRIEZE_CORR_RESULTS)/6_final.gds frieze_corr build/topmetal2_markers.txt
 
 # Antennas across the array's edge. Sign-off reads the array's abstract, which has no antenna
 # values, and the kit's antenna deck counts a diode that only a higher metal joins. This copy of

@@ -159,6 +159,12 @@ Integration must know the following about the delivered block.
   as a black box. Two groups run flat on one thread and set that time, and
   beside other work they took up to nine hours. On the array's own GDS of
   release 1.2 they passed in the array's drc alone (862 rules).
+* The kit's DRC deck measures its wide-line spacing rules as a separation
+  against the layer's wide parts, which gives no marker between two wide
+  lines side by side (``runs/topmetal2.rst``). TM2.bR, which the core ring's
+  10 um lines meet at 5 um, is measured by the project's own check
+  (``make drc-topmetal2``). The same rules on Metal1 to Metal5 (M1.e, M1.f,
+  Mn.e, Mn.f) are not measured between two wide lines by any check here.
 * The kit's antenna deck, made stricter so that a diode counts only from
   the layer that joins it (``make antenna-strict``), finds twelve gates on the
   top's GDS of release 1.2 at cumulative ratios of 200.2 to 204.4 against 200, within the

@@ -535,7 +535,10 @@ Metal1 to TopMetal1 and TopMetal2 carries power only. ``corr_array`` routes
 its signals on Metal1 to Metal5 and ends its grid on TopMetal1, so the top's
 TopMetal2 straps cross and join it. The SRAMs' Metal4 supply pins are
 crossed by Metal5 straps. Power comes from the six VDD/VSS pad pairs, which
-are the only sources given to ``signoff``. Static IR drop is shared as 2% at
+are the only sources given to ``signoff``. The core ring is a VDD and a VSS
+line, each 10 um wide on TopMetal1 and on TopMetal2, 6 um off the core and
+5 um apart, since the kit's TM2.bR asks 5 um beside a TopMetal2 line wider
+than 5 um over a parallel run of more than 50 um (``make drc-topmetal2``). Static IR drop is shared as 2% at
 the top and 1% inside ``corr_array``, 3% in all.
 
 ``corr_array`` ports:

@@ -12,9 +12,12 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core: ring fed by the six VDD/VSS pad pairs, Metal1 rails, TopMetal1 up and TopMetal2 across
+# core: ring fed by the six VDD/VSS pad pairs, Metal1 rails, TopMetal1 up and TopMetal2 across.
+# The ring's two 10 um lines run beside each other over the whole core, so the kit's TM2.bR
+# (5.0 um beside a line wider than 5.0 um over a run of more than 50 um) sets their spacing;
+# TopMetal1 takes the same, so that both layers' rings meet at the corners.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {4.0 4.0} \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {5.0 5.0} \
   -core_offsets {6.0 6.0} -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 5.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring

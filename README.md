@@ -161,17 +161,18 @@ and not counted (`runs/release.rst`, "Later checks of run 24").
 
 The tools are those of this machine: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, Yosys with
-`read_slang`, Verilator 5, KLayout and Python 3 with pytest, and the IHP
+`read_slang`, Verilator 5, KLayout and Python 3 with pytest and KLayout's module, and the IHP
 SG13G2 kit at `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
 | `make` | builds `corr_array` through routing and its GDS, writes its views, then the top and its GDS |
 | `make gds` | streams both levels, the top with its seal ring and fill |
-| `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench, coverage and mutants of both levels, the chip testbench at w = 8 (`make check-width`), the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan targets, scan chains of the placed levels, four-state reset on the synthesized netlists |
+| `make check` | the test command of every landing (it places the top on views of the placed array, so run `make` afterwards): model tests, bench, coverage and mutants of both levels, the chip testbench at w = 8 (`make check-width`), the flow through placement (without the flow's metrics reports), early sign-off of both levels, macros and supplies of the placed levels, floorplan targets, scan chains of the placed levels, the supply grid's TopMetal2 against TM2.bR, four-state reset on the synthesized netlists |
 | `make check-width` | the chip testbench's `workload` and `config` runs on the RTL at w = 8, in a copy of the sources with the settings package set to 8 (`scripts/bench_width.sh`) |
-| `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers); `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | builds both levels, runs `signoff` on each and the own checks of the routed chip (scan shift, four-state reset, floorplan, flat timing, signal layers, TM2.bR on the GDS); `SIGNOFF_FLAGS=--release` for a release |
 | `make drc-extra` | sign-off's drc with the kit's extra rules on the top's GDS |
+| `make drc-topmetal2` | the kit's TM2.bR (5 um of TopMetal2 space beside a line wider than 5 um over a run of more than 50 um) on the top's GDS, by `scripts/topmetal2_rules.py`, which measures two wide lines side by side, as the kit's deck does not (`runs/topmetal2.rst`); `make check-grid-topmetal2` checks the placed top's supply grid the same way |
 | `make antenna-strict` | the kit's antenna deck, changed at run time to count a layer's metal only until a diode is joined, on the top's GDS (nets across the array's edge, which sign-off's `antenna` reads from an abstract without antenna values), judged by `scripts/antenna_ratios.py` |
 | `make pictures` | placed and routed layout pictures in `runs/` |
 | `make views` | hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC by mode (`doc/integration.rst`, "Views") |
