@@ -136,7 +136,9 @@ if { $mode == "ties" } {
 if { $mode == "electrical" } {
   # A register clock pin with a slow edge, where the tree builder hung it on an upper level across
   # the array, gets a buffer beside it. At the slow corner 0.18 ns stands for the typical corner's
-  # 150 ps limit.
+  # 150 ps limit. The slow pins of one net are grouped by place, by x and then y, each group at most
+  # 8 pins within 100 um of its first, and each group gets its own buffer: one buffer at the centre
+  # of pins far apart would still drive the long wire between them.
   set slow_clocks {}
   foreach net [$block getNets] {
     if { [$net getSigType] != "CLOCK" } {
@@ -153,12 +155,26 @@ if { $mode == "electrical" } {
   set far_pins 0
   set count 0
   dict for {name iterms} $slow_clocks {
-    incr count
-    insert_buffer -net [get_nets $name] -load_pins [sta_pins $iterms] -location [centre $iterms] \
-      -buffer_cell sg13g2_buf_8 -buffer_name eco_clock_${session}_$count -net_name eco_clock_${session}_${count}_net
+    set entries [lmap iterm $iterms { concat [centre [list $iterm]] [list $iterm] }]
+    set groups {}
+    foreach entry [lsort -real -index 0 [lsort -real -index 1 $entries]] {
+      lassign $entry x y iterm
+      if { [llength $groups] == 0 || [llength [lindex $groups end]] == 8
+        || abs($x - $first_x) + abs($y - $first_y) > 100 } {
+        lappend groups {}
+        set first_x $x
+        set first_y $y
+      }
+      lset groups end [concat [lindex $groups end] [list $iterm]]
+    }
+    foreach group $groups {
+      incr count
+      insert_buffer -net [get_nets $name] -load_pins [sta_pins $group] -location [centre $group] \
+        -buffer_cell sg13g2_buf_8 -buffer_name eco_clock_${session}_$count -net_name eco_clock_${session}_${count}_net
+    }
     incr far_pins [llength $iterms]
   }
-  utl::info FLW 943 "eco electrical: $far_pins clock pins buffered beside them"
+  utl::info FLW 943 "eco electrical: $far_pins clock pins on [dict size $slow_clocks] nets, $count buffers beside them"
 
   # SRAM inputs above three quarters of their own slew limit get a buffer beside the pins of each
   # SRAM pair on their net, and a buffer that drives such a net is sized up, since the net is then a
