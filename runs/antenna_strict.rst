@@ -160,3 +160,27 @@ at 200.5 on Metal5 in G-matrix SRAM 1. The nets were not traced to their
 pins in this run. Every gate stays within the allowance of 220, so the
 check passes, but the bank 0 pair has 1.6 points to spare, and run 24's
 pairs on G-matrix SRAMs 0 to 2 moved with the new route.
+
+Run 26
+------
+
+On run 26's GDS (md5 12b7bea5), ``make antenna-strict`` in deep mode on 4
+threads, beside the top's sign-off and a CI clone, from 09:43 to 10:26 UTC
+on 27 December (2,578 s), marked 14 gates::
+
+  build/antenna_strict/antenna.lyrdb: 31 rules, 14 gates at or over the kit's ratio of 200
+    allowed   218.4 Ant.b_Metal2 gate (1581.19,1514.635;...) and its pair at 218.4
+    allowed   204.4 Ant.b_Metal3 gate (2842.235,2252.05;...) and its pair at 204.4
+    allowed   203.5 Ant.b_Metal4 gate (2517.885,1063.775;...) and its pair at 203.5
+    allowed   200.5 Ant.b_Metal5 gate (2311.035,682.235;...) and three more at 200.5
+    allowed   200.4 Ant.b_Metal4 gate (69.07,1149.71;...) and three more at 200.3 and 200.4
+  PASS: no gate over a metal ratio of 220
+
+The four array gates are those of runs 24 and 25. The others lie inside
+SRAM outlines (found by the outline that holds each point, on run 26's
+final database): the pair at 218.4 on Metal2 in accumulator SRAM bank 0,
+as in run 25, the pair at 204.4 on Metal3 in G-matrix SRAM 7, the pair at
+203.5 on Metal4 in G-matrix SRAM 2, and four gates at 200.5 on Metal5, two
+in G-matrix SRAM 1 and two in G-matrix SRAM 0. The nets were not traced to
+their pins. Every gate stays within the allowance of 220, and the bank 0
+pair still has 1.6 points to spare.

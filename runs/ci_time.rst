@@ -222,3 +222,8 @@ A fresh clone of commit 82a8d1d, with an empty HOME and nothing else
 running, passed in 726 s on 26 December. On this machine the checks take
 longer than the 368 to 410 s of the earlier ones, and ``make check-width``
 (a Verilator build and two runs) is new in them.
+
+A fresh clone of commit 251d235, with an empty HOME, passed in 487 s on
+27 December, beside the stricter antenna deck on 4 threads. It is the
+first to check the placed supply grid against TM2.bR
+(``make check-grid-topmetal2``) and to run the TopMetal2 check's tests.

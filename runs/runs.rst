@@ -67,6 +67,11 @@ run level       RTL       stage     WNS ns  TNS ns     hold ns  DRC   overflow  
 25  frieze_corr d437317   cts       +0.108  0          +0.120   n/a   not run                        0.630 mm2
 25  frieze_corr d437317   grt       -0.409  n/r        +0.119   n/a   0 (GRT, 9.09% used)            0.655 mm2
 25  frieze_corr d437317   final     +0.396  0          +0.060   0     0                              0.643 mm2, flat 49.87%
+26  corr_array  d437317   final     +1.922  0          +0.077   0     0                              0.508 mm2, 62% of block
+26  frieze_corr d437317   placed    +0.021  0          -0.626   n/a   not run                        0.572 mm2
+26  frieze_corr d437317   cts       +0.105  0          +0.120   n/a   not run                        0.630 mm2
+26  frieze_corr d437317   grt       -0.450  n/r        -0.014   n/a   0 (GRT)                        0.654 mm2
+26  frieze_corr d437317   final     +0.491  0          +0.072   0     0                              0.642 mm2, flat 49.84%
 === =========== ========= ========= ======= ========== ======== ===== ============================== ======================
 
 "working" is the RTL of the working tree after 9bb01f0, with the array and
@@ -186,6 +191,12 @@ flow's SDC, whose worst paths there are scan paths that sign-off's modes
 time at 40 ns or not at all, and its final row is sign-off's. Sign-off
 passes every check but the ``routing`` tool row (``top_run25.rst``).
 
+Run 26 is run 25's RTL laid out again with the core ring's lines 5 um
+apart for the kit's TM2.bR (``topmetal2.rst``) and the ECO's slow clock
+pins buffered by group. The array again came out byte for byte as run 11,
+and the top's placed row is run 25's. Sign-off passes every check but the
+``routing`` tool row (``top_run26.rst``).
+
 Release 1.0 (``release.rst``) rebuilt both levels from a clean clone to
 the same databases byte for byte and ran ``make signoff`` with
 ``--release`` on commit c39a10d: the array passes, and the top fails only
@@ -200,7 +211,8 @@ on its GDS in ``make drc-extra``, and later on run 24's GDS of release
 22's databases once more and gave the same verdicts (``release.rst``,
 "Rebuild on a second new machine").
 
-Records: ``top_run25.rst`` and ``config_load.rst`` (run 25),
+Records: ``top_run26.rst`` and ``topmetal2.rst`` (run 26),
+``top_run25.rst`` and ``config_load.rst`` (run 25),
 ``release.rst`` (releases 1.0 to 1.2, extra DRC rules),
 ``eco_ties.rst`` (runs 23 and 24),
 ``eco_parasitics.rst`` (runs 21 and 22), ``receiver_capture.rst`` (runs 19
@@ -215,5 +227,5 @@ again), ``ci_time.rst`` (times of the CI checks in fresh clones and of some
 landings).
 
 The placed pictures are of runs 5 and 7 (``corr_array_placed.png``,
-``frieze_corr_placed.png``). ``frieze_corr_routed.png`` shows run 24, and
+``frieze_corr_placed.png``). ``frieze_corr_routed.png`` shows run 26, and
 ``corr_array_routed.png`` shows the array of run 11.

@@ -19,16 +19,16 @@ frieze_corr,bench_image_cycles,8192
 frieze_corr,bench_readout_cycles,295
 frieze_corr,bench_readout_latency_cycles,7
 frieze_corr,bench_sample_latency_cycles,4.24
-frieze_corr,cell_area_um2,643139
+frieze_corr,cell_area_um2,641757
 frieze_corr,core_area_um2,5.51942e+06
 frieze_corr,die_area_um2,9.464e+06
 frieze_corr,excepted_endpoints,607
 frieze_corr,exceptions,23
-frieze_corr,hold_slack_ns,0.059903
+frieze_corr,hold_slack_ns,0.072302
 frieze_corr,max_delays_ns,8.68
 frieze_corr,period_ns,8.68
-frieze_corr,power_mw,82.5498
-frieze_corr,setup_slack_ns,0.395731
+frieze_corr,power_mw,82.4424
+frieze_corr,setup_slack_ns,0.490768
 frieze_corr,synth_cells,29651
 frieze_corr,timed_endpoints,35993
-frieze_corr,wire_length_um,2.34993e+06
+frieze_corr,wire_length_um,2.34905e+06
