@@ -227,3 +227,6 @@ A fresh clone of commit 251d235, with an empty HOME, passed in 487 s on
 27 December, beside the stricter antenna deck on 4 threads. It is the
 first to check the placed supply grid against TM2.bR
 (``make check-grid-topmetal2``) and to run the TopMetal2 check's tests.
+
+A fresh clone of commit 4a88a80, with an empty HOME and nothing else
+running, passed in 397 s on 27 December.

@@ -47,7 +47,9 @@ The grid before and after
 
 On the floorplan of the top built on 27 December (after tap cells, before
 the grid), ``pdngen`` ran once with the ring spacing of 4.0 um and once with
-5.0 um, and the TopMetal2 supply wires of each were checked::
+5.0 um, in a one-off OpenROAD script that was not kept and that listed the
+TopMetal2 supply wires as ``scripts/supply_topmetal2.tcl`` does, and each
+list was checked::
 
   old.txt (frieze_corr): TopMetal2, 182 merged shapes, 181 wide parts; 2 spaces under 5 um over a run of more than 50 um
     FAIL TM2.bR at (1689.84, 344.88) space 4.000 um
@@ -69,10 +71,13 @@ Run 26
 ------
 
 Run 26 is the chip laid out again with the ring at 5.0 um (``make gds`` on
-27 December). ``make check-grid-topmetal2`` on its placed database (md5
-969af086) read 182 TopMetal2 supply wires and passed. ``make
-drc-topmetal2`` on its final GDS (md5 da691adf), with the bond pads, seal
-ring and the array's shapes in it, gave::
+27 December, ``top_run26.rst``). The commands of ``make
+check-grid-topmetal2``, run by hand on its placed database (md5 969af086),
+read 182 TopMetal2 supply wires and passed, as the target did in the CI
+clones of commits 251d235 and 4a88a80 on their own placed top. ``make
+drc-topmetal2`` passed on the GDS of its first layout (md5 da691adf) and on
+its final GDS after the ECO change (md5 12b7bea5), each with the bond pads,
+seal ring and the array's shapes in it::
 
   6_final.gds (frieze_corr): TopMetal2, 281 merged shapes, 273 wide parts; 0 spaces under 5 um over a run of more than 50 um
   PASS: no marker of TM2.bR

@@ -55,8 +55,9 @@ supply grid against the kit's TM2.bR (`make check-grid-topmetal2`), the
 four-state check and the chip testbench at w = 8 (`make check-width`). A
 fresh clone of commit b4a115b with an empty HOME passed in 368 s with
 nothing else running, one of commit d437317 in 601 s beside a layout
-run on 8 threads, and one of commit 251d235 in 487 s beside the antenna
-deck on 4 threads. Earlier fresh clones and the
+run on 8 threads, one of commit 251d235 in 487 s beside the antenna
+deck on 4 threads, and one of commit 4a88a80 in 397 s with nothing else
+running. Earlier fresh clones and the
 landings' own reports, from 374 to 1,061 s since the flow's metrics
 reports were left out of CI and up to 1,455 s before, are in
 `runs/ci_time.rst`.
